@@ -1,0 +1,25 @@
+// Behavioural model of the kit's 256x64 SRAM macro: one port, read before
+// write, read data registered on the rising edge. The read data is unknown
+// after a cycle without chip enable, as in the kit's own model.
+module fakeram_256x64 (
+  input  wire clk,
+  input  wire ce_in,
+  input  wire we_in,
+  input  wire [7:0] addr_in,
+  input  wire [63:0] wd_in,
+  output reg  [63:0] rd_out
+);
+
+  reg [63:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {64{1'bx}};
+    end
+  end
+
+endmodule
