@@ -370,8 +370,9 @@ if the fabric still requests it, which is harmless because every context is
 zero then.
 
 ``fab_rst_n`` is synchronized to ``fab_clk`` the same way. While the fabric
-logic is in reset, ``ahb_hreadyout`` stays high, every transfer to the block
-gets the two-cycle ERROR response, and reads return zero. Reset clears the
+logic is in reset, every transfer to the block gets the two-cycle ERROR
+response, ``ahb_hreadyout`` is high except in the first cycle of each ERROR,
+and reads return zero. Reset clears the
 staging, result and COMMAND registers, and STATUS.busy reads set until the
 core side has finished any command that was in flight, without delivering its
 result. A fabric reset never disturbs traffic on the core ports, and a command

@@ -1,0 +1,40 @@
+{
+  "top": "tpe_top",
+  "files": [
+    "rtl/tpe_pkg.sv",
+    "rtl/tpe_clock_gate.sv",
+    "rtl/tpe_sync.sv",
+    "rtl/tpe_reset_sync.sv",
+    "rtl/tpe_sram_256x128.sv",
+    "rtl/tpe_sram_256x64.sv",
+    "rtl/tpe_init.sv",
+    "rtl/tpe_counters.sv",
+    "rtl/tpe_cfg_cdc.sv",
+    "rtl/tpe_ahb.sv",
+    "rtl/tpe_mbist.sv",
+    "rtl/tpe_timer.sv",
+    "rtl/tpe_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "fab_clk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "tpe_tb",
+    "files": ["tb/tpe_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/tpe_ref_model.sv",
+  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/tpe_func.sdc"]},
+  "goal": {"figure": "bench_events_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,180 @@
+Holbaek-TPE design review
+=========================
+
+The plan was reviewed before any design work, by reviewers who had no part in
+it and got only the requirements and the plan. They worked concrete cases
+through it step by step (area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards), recomputed its budgets, and reported only faults that
+they could show with a failing case. R1 to R9 come from the first round. C1 to
+C6 come from a second round on the plan as fixed after the first. Every fix
+below is part of "Holbaek-TPE specification". Later work that changes the
+architecture gets the same review.
+
+The covering tests are runs of the top-level testbench, named as in its
+``+test=`` argument, and run records under runs/. A finding counts as covered
+only once its run passes, and the results are in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Nothing stalls after A, so each event that may send a timer command
+       reserves a queue entry at issue and gets it back 6 cycles later. With 4
+       entries, a stream of doorbells or ACKs issues only 4 events in 6 cycles
+       (667 per 1,000 cycles).
+     - serious
+     - 8 entries per queue, sized from the 6-cycle loop like the output queues.
+     - workload (requester mix of doorbells and ACKs, at least 1,000 events per
+       1,000 cycles)
+   * - R2
+     - Back-to-back ACKs on one QP re-arm one timer row every cycle. Each is a
+       read-modify-write of a ``fakeram_256x64`` without a write mask, and the
+       sweep takes one cycle in eight, so one QP runs at 1/2 to 7/8 of an event
+       per cycle.
+     - serious
+     - ACK progress is kept in the context, and the timer is written only on
+       arm, on timeout processing and on SETUP. Only the last event of a run
+       sends a command. Each sequencer merges commands to its held row, and
+       the sweep runs per macro.
+     - workload (back-to-back ACK and doorbell runs on one QP), timeout
+   * - R3
+     - QP 8 and QP 16 share bank 0. O (QP 8) writes in the cycle in which F
+       (QP 16) reads, and parks at the end of it. E (QP 8, distance 6) is in A
+       in that cycle, misses O in the search, reads the stale row, and its
+       write later replaces O's entry. In a second case E hits O's entry, its
+       read is suppressed, and the idle bank drains that entry before E
+       reaches D.
+     - serious
+     - The A-stage search also compares the write that the write register
+       presents in the same cycle. The matched index travels to D, and a
+       matched entry is not drained until its read has passed D.
+     - hazards (two QPs of one bank at every distance from 1 to 8, with a third
+       QP colliding), pipeline model
+   * - R4
+     - An ACK (gen g to g+1) is followed at distance 1 by a stale timeout
+       (gen g). The ACK does not write because a younger event is in flight,
+       and the dropped timeout wrote nothing either. The bank keeps the
+       pre-ACK context, and the next event repeats completions. A discarded
+       out-of-window packet at the end of a run does the same.
+     - serious
+     - The write enable depends only on the elimination flag. The last event
+       of a run always writes the context it holds.
+     - hazards (a normal event followed at distances 1 to 5 by a dropped
+       event, then an event on the QP at distance 7 or more), pipeline model
+   * - R5
+     - Command C1 is in the core when a fabric reset pulses. The first access
+       after reset writes C2 and raises the request again. The core finishes
+       C1 while the request is high and acknowledges it, the fabric takes that
+       as C2's acknowledge, so C2 never runs and software reads C1's result.
+       Clearing ``ahb_hreadyout`` in reset also stalls the AHB layer.
+     - serious
+     - The core copies a command when the request rises, and records a fall
+       of the request while it works, completing that command without an
+       acknowledge. The fabric's acknowledge copy resets to busy.
+       ``ahb_hreadyout`` stays high in reset and selected transfers get ERROR.
+     - fab_reset (reset with a command in flight, then a command in the first
+       cycle after reset), core_reset (the same on the core side)
+   * - R6
+     - After a core reset ``rx_ready`` rises while ``tpe_init`` still clears
+       the macros for 256 cycles. An event accepted then waits up to 256
+       cycles, which breaks the 8-cycle bound, or reads a row that the sweep
+       later clears.
+     - serious
+     - Initialization is part of reset. The ready outputs and
+       STATUS.core_ready rise only when it ends.
+     - core_reset (an event offered in the first cycle after reset ends, taken
+       only after initialization and answered within 8 cycles), latency
+   * - R7
+     - A bank's channel faces 534 signal pins. A 10 um channel has about 330
+       free M5 and M7 tracks, so its mouth would run at about 160% with the
+       collar muxes and hold buffers in the same space. Rows under 14 um also
+       get no tap cells.
+     - serious
+     - Channels of 15 um. Read data also runs on M5 and M7 over the bank's own
+       macros, and the write bus arrives over the cluster on M6. Confirmed at
+       global route.
+     - placement and global-route run records under runs/ (congestion map and
+       overflow)
+   * - R8
+     - Writing every bank at once costs a cycle without a read per row in each
+       read-then-write element, so March C- takes 45N (11,520 cycles), only 4%
+       inside the bound of 12,000.
+     - minor
+     - Bank k is written in the cycle that reads bank k+1, giving
+       41N = 10,496 cycles.
+     - mbist (``mbist_cycles``, on RTL and on the routed netlist)
+   * - R9
+     - At FF a scan flop and a collar mux give about 43 ps against 58 ps of
+       macro hold plus uncertainty when macros and flops share the clock
+       arrival, on all 2,504 macro inputs.
+     - minor
+     - The macros are clocked about 50 ps ahead of the flops.
+     - sign-off hold at the fast corner in every mode, and the hold-buffer count
+       in the clock-tree run record under runs/
+   * - C1
+     - Event 0 on QP X is in W while event 5 on X is in A. Its write reaches
+       the bank one cycle later, meets event 5's read and parks. A compared
+       only R, D, C, U, the buffer and the write already at the bank, so event
+       5 read a stale row.
+     - serious
+     - The hazard tags cover W too (distances 1 to 5). C takes distances 2 to 5
+       from the four-deep history of U's output, and a match in W cancels that
+       event's write-back in the same cycle.
+     - hazards, pipeline model
+   * - C2
+     - A QP's timer is armed with gen g and a timeout for it waits in the
+       timeout queue. Software runs QUERY and then SETUP with the context it
+       read, so gen is loaded as g again. The old timeout passes the
+       generation check and raises the retry count or sends a retransmit on the
+       newly set-up QP, and the old timer entry stays armed.
+     - serious
+     - SETUP sets gen to the old value plus one and disarms the timer.
+     - timeout, ahb
+   * - C3
+     - The resets were to assert asynchronously, but every flop has a
+       synchronous reset. An assertion that lands mid-cycle reaches some flops
+       before an edge and others after it, so the core enters reset in a mixed
+       state, and ``rx_ready`` can fall between edges while the parser takes
+       it as high.
+     - serious
+     - Both resets are synchronized on assertion and release through two plain
+       flops. Only that output resets logic and forces the ready outputs low.
+     - core_reset, fab_reset (each reset alone in mid-traffic)
+   * - C4
+     - An expired entry can send further timeouts until the first is
+       processed, all with the same gen. The first re-arms the timer without
+       changing gen, so the second passes the generation check and counts a
+       second retry in the same interval, and the QP fails early.
+     - serious
+     - Every arm, re-arm and disarm increments gen in the context and writes it
+       into the timer entry, so duplicates are dropped.
+     - timeout
+   * - C5
+     - During a fabric reset the logic that would answer with ERROR is held in
+       reset. It cannot give the two-cycle ERROR (``ahb_hresp`` high with
+       ``ahb_hreadyout`` low, then both high), so a write in that time either
+       completes as OKAY and is lost, or breaks the protocol.
+     - serious
+     - A small responder that fabric reset does not hold gives selected
+       transfers the two-cycle ERROR and OKAY otherwise. Its state flop has no
+       reset and clears in the cycle after an ERROR and whenever no transfer
+       is selected.
+     - fab_reset, ahb
+   * - C6
+     - One command queue served all four timer macros. Doorbells that arm
+       timers spread over the four macros fill it, because a macro takes a
+       command only every other cycle and two commands in a row for one macro
+       block the queue's head. Issue falls below one event per cycle although
+       no macro is overloaded.
+     - serious
+     - Each timer macro has its own 8-entry queue, reserved at issue by
+       QP[2:1]. Each sequencer overlaps the next row's read with the current
+       row's write and merges commands to the held row.
+     - workload, bank_skew

@@ -1,0 +1,611 @@
+Holbaek-TPE specification
+=========================
+
+Holbaek-TPE is the RDMA transport event pipeline of one 400GbE port. It takes
+receive events from the header parser and doorbells from the doorbell engine,
+reads the queue pair (QP) context of each event, checks and updates its
+transport state, and sends ACK, NAK, SEND and retransmit requests to the packet
+builder and completions to the host interface. It issues one event per core
+cycle at 900 MHz, including back-to-back events on one QP, and a response
+leaves at most 8 cycles after its event was accepted. We build it in ASAP7 as
+one flat block of about 48,000 standard cells and 20 SRAM macros.
+
+What the block shows at its ports and registers is the contract in
+"Holbaek-TPE interface", which gives the bit formats, the event rules and the
+register map. This page describes how the block meets that contract and how it
+is laid out. Figures marked as estimates rest on the typical-only Liberty view
+of the SRAM macros or on planning numbers, and the measured figures are in the
+run table under runs/.
+
+
+Pipeline
+--------
+
+Every event goes through the same stages after it is accepted at a port.
+Nothing stalls after stage A. The arbiter decides every hold-off before it
+issues an event, so the stage registers have no stall input, and the only
+control with a high fanout is the valid bit of each stage.
+
+=====  ===============  ==========================================================
+Cycle  Stage            Work
+=====  ===============  ==========================================================
+0      accept           Handshake at ``rx_`` or ``db_``. The event is written into
+                        that port's two-entry input buffer.
+1      A, arbitrate     Pick one source. Compare its QP with the events in R, D, C,
+                        U and W (hazard tags). Search the write buffer and the
+                        write that the write register presents to the bank in
+                        this cycle. Check output and timer queue credits, and
+                        predict whether the next write needs a buffer entry.
+2      R, address       Bank enable, row address and write enable go to the
+                        macros through the collar muxes. The macros sample at the
+                        end of the cycle.
+3      D, data          Macro access (218 ps), local and final bank select and
+                        write-buffer select, into the 256-bit read register.
+4      C, correct       SEC-DED check and correction of both codewords. Bypass
+                        select for distances 2 to 5.
+5      U, update        Bypass select for distance 1, PSN compare, window add,
+                        event-type select. New context and response descriptor.
+6      W, write         SEC-DED encode into the write register, which goes to the
+                        bank or the write buffer in the next cycle. The response
+                        is formatted into its output queue and the timer command
+                        is pushed.
+7      out              ``pb_valid`` or ``cq_valid`` is high from the output
+                        queue's register.
+=====  ===============  ==========================================================
+
+A response therefore leaves 7 cycles after its event is accepted when nothing
+contends, one cycle inside the bound of 8. An event taken on the clock edge
+that ends cycle 0 gives ``pb_valid`` or ``cq_valid`` in cycle 7.
+
+Issue order between waiting sources is a configuration command first, then a
+timeout, then receive and doorbell events in round-robin.
+
+
+Bypass and write elimination
+----------------------------
+
+A read issued in R cannot see the writes of the five events ahead of it,
+because their writes reach the bank after the read samples. The arbiter
+therefore tags each event with the distance to the youngest older event on the
+same QP that is still in R, D, C, U or W (distance 1 to 5). The updated context
+comes over the bypass instead of from the bank.
+
+U keeps a four-deep history of its own output register (h1 to h4, the
+contexts that U produced 1, 2, 3 and 4 cycles earlier). In C, an event at
+distance 2, 3, 4 or 5 takes h1, h2, h3 or h4 in place of the corrected read
+data. Only distance 1 is left for U, where a 2:1 mux selects U's own output
+register. That mux, the 24-bit PSN compare, the 24-bit window add and the
+event-type select form the single-cycle update loop, which cannot be pipelined.
+
+Distance 5 needs care. Take event E0 on QP 8 (bank 0), four events on other
+QPs, then E5 on QP 8. In cycle 6, E0 is in W while E5 is in A. E0's write
+reaches bank 0 in cycle 7, the cycle in which E5 reads bank 0 in R, so the
+write would park in the write buffer after E5's search had already missed it,
+and E5 would read the old row. Because A also compares with W, E5 is tagged
+with distance 5 and takes h4 (E0's new context) in C. At distance 6 the write
+is already in the write register when the later event is in A, so the A-stage
+search finds it, either in the bank or in the buffer entry that it parks in at
+the end of that cycle.
+
+An event loses its write-back, and its timer command, when a younger event on
+the same QP issues while it is in R, D, C, U or W. A match in W cancels the
+write register load in that same cycle. So only the last event of a run of
+back-to-back hits writes, and it carries the updates of the whole run. Its
+write enable depends on nothing else, so a dropped timeout, a discarded packet
+or a QUERY at the end of a run still writes the context it holds.
+
+
+Write buffer
+------------
+
+The context banks are single-port. A write that meets a read of the same bank
+parks in the write buffer, ``WB_DEPTH`` entries of flops (default 6, set
+between 4 and 8 after the first synthesis to bring the block nearest 48,000
+cells). Each entry holds a bank, a row and the 256-bit encoded word, and a row
+has at most one entry, so a new write to a buffered row replaces that entry's
+data. An entry drains to its bank in any cycle in which that bank has neither a
+read nor a new write.
+
+The search in A compares the row with every entry and with the write in the
+write register, because that write may park at the end of the same cycle. A
+read whose row is buffered suppresses its bank read and carries the entry's
+index to D, where that entry is selected. An entry that a read has matched is
+not drained until the read has passed D, so a bank whose read was suppressed
+drains only its other entries.
+
+The arbiter knows the bank and row of the write that W will present in the
+next cycle. It predicts whether that write collides with the read it is about
+to issue, and holds issue when the write would need an entry and none is free.
+With uniform traffic a read and a write meet in one bank in about one cycle in
+eight, and the buffer drains quickly. When all traffic hits
+one bank, every event needs a read and a write of that bank, so once the buffer
+is full the block falls to about half rate. Nothing is lost. Every park is
+counted in ``wb_parks``.
+
+
+Output credits
+--------------
+
+Each output queue has 8 entries (192 bits for ``pb_``, 128 bits for ``cq_``).
+Every issued event reserves one entry in each queue in A, and frees it in W
+when it has no response for that queue, or when its response leaves the port.
+Issue holds when a queue has no unreserved entry, so a low ``pb_ready`` or
+``cq_ready`` stops the arbiter and never a stage.
+
+The depth follows from the loop. An entry reserved in cycle 1 is free again at
+the earliest after its response leaves in cycle 7, so one event per cycle needs
+7 entries, and 8 leave one cycle of slack.
+
+
+Units
+-----
+
+======================  ===========================================================
+Unit                    Contents
+======================  ===========================================================
+``tpe_rx_if``,          Port interfaces, each a ``tpe_input_buffer`` of two entries
+``tpe_db_if``           with registered ready. The parser port has only a mux
+                        between pin and flop.
+``tpe_arbiter``         Round-robin between receive and doorbell, with priority for
+                        configuration and timeout events. Hazard tags, write-buffer
+                        search, collision prediction, output and timer credits.
+``tpe_ctx_bank``        The 16 context macros behind their collars, local and final
+                        bank select, read register, write register, INJECT flip
+                        register.
+``tpe_write_buffer``    ``WB_DEPTH`` entries, row search, drain scheduling.
+``tpe_ecc_check``,      (128,120) SEC-DED check and correction, and encode.
+``tpe_ecc_encode``
+``tpe_update``          Bypass select and the update loop. PSN and window checks,
+                        ACK coalescing, credits, retry and error state, timer
+                        commands.
+``tpe_output``          Response formatting, the two output queues, port registers.
+``tpe_timer``           The four timer macros, a command queue and read-modify-write
+                        sequencer per macro, the sweep, the timeout queue.
+``tpe_ahb``             AHB-Lite slave on ``fab_clk``. Staging, command, status and
+                        result registers. ``tpe_ahb_reset_responder`` gives the
+                        ERROR response while the fabric logic is in reset.
+``tpe_cfg_cdc``         Four-phase request and acknowledge between the fabric and
+                        core domains, with held data.
+``tpe_counters``        The 12 core-domain counters of "Holbaek-TPE interface",
+                        section Counters.
+``tpe_mbist``           March controller at core speed, comparators behind the
+                        first flops, done and fail.
+``tpe_init``            Clears every context and timer row after core reset.
+``tpe_reset_sync``      Two-flop reset synchronizer per domain, bypassed by
+                        ``test_mode``.
+wrappers                ``tpe_clock_gate`` (ICG with test enable), ``tpe_sync`` (two
+                        flops), ``tpe_sram_256x128`` and ``tpe_sram_256x64`` (macro
+                        and collar).
+======================  ===========================================================
+
+
+Timer table
+-----------
+
+Every QP has a 32-bit timer entry. Two QPs share a 64-bit row of a
+``fakeram_256x64`` macro, so every timer write is a read-modify-write, which
+``tpe_timer`` owns.
+
+=====  ========  ==============================================================
+Bits   Name      Meaning
+=====  ========  ==============================================================
+31     armed     the entry can expire
+30:23  gen       the context's ``gen`` when the timer was armed or disarmed
+22:0   deadline  tick at which the timer expires
+=====  ========  ==============================================================
+
+The row is QP[10:3], the macro QP[2:1], and QP[0] picks bits 31:0 (0) or 63:32
+(1). A tick is 16 core cycles, and ``now`` is a 23-bit tick count from the end
+of core reset. An entry is expired when it is armed and
+``((now - deadline - 1) mod 2^23) < 2^22``, that is, when ``now`` has passed the
+deadline by less than half the count's range. An expired entry stays visible
+for 2^22 ticks (about 75 ms), far longer than one sweep. The retry count is
+kept in the context and not in the timer entry, because only the update unit
+reads it.
+
+An ACK never writes the timer, since ACK progress is recorded in the context.
+The timer is written only when a POST arms it (nothing was outstanding), when a
+TIMEOUT is processed (re-arm or disarm), and by SETUP, which disarms it. Every
+arm, re-arm and disarm increments ``gen`` in the context and writes it into the
+entry, so a queued or repeated timeout carries an old generation and is dropped.
+Only the last event of a same-QP run sends a command, with the run's net state.
+
+**Command queues.** Each timer macro has its own 8-entry command queue. The
+arbiter reserves one entry in queue QP[2:1] for every event it issues, and the
+entry is freed when the event leaves W without a command, or when the command
+leaves the queue. The loop from issue to the earliest pop is 6 cycles, so 6
+entries keep one event per cycle and 8 leave two cycles for the sequencer. The
+timer never refuses a push.
+
+Each macro's sequencer spends two macro cycles on a read-modify-write, and
+issues the read of the next command in the cycle between. It merges commands to
+the row that it holds. The sweep reads each macro in that macro's free cycles
+and gets at least one cycle in eight, so all 256 rows of a macro are read
+within 256 x 8 = 2,048 cycles. An expired entry pushes a timeout event (QP and
+gen) into a 4-entry timeout queue toward the arbiter. When that queue is full
+the sweep retries the entry and does not skip it.
+
+Because each macro has its own queue, only traffic that arms timers on QPs of
+one macro (one value of QP[2:1]) faster than its sequencer takes commands,
+about one in two cycles, can hold issue, in the same way as bank-skewed
+traffic.
+
+
+Memories
+--------
+
+=================  ===================  =====  ===============================================
+Memory             Macro                Count  Organization
+=================  ===================  =====  ===============================================
+QP context         ``fakeram_256x128``  16     Bank = QP[2:0], row = QP[10:3]. Each bank is two
+                                               macros side by side (lo holds context bits
+                                               119:0, hi the rest). Each macro word is one
+                                               (128,120) codeword. 224 of the 240 data bits
+                                               are context, and the other 16 are zero.
+Timer              ``fakeram_256x64``   4      Row = QP[10:3], macro = QP[2:1], half-word =
+                                               QP[0].
+Write buffer       flops                1      ``WB_DEPTH`` x (bank, row, 256-bit word)
+Output queues      flops                2      8 x 192 bits and 8 x 128 bits
+Timer queues       flops                4      8 commands each
+=================  ===================  =====  ===============================================
+
+The macros are 16.72 x 84 um and 16.72 x 42 um. Every signal pin is on M4 along
+one long edge (read data in the lower 37 um, write data above it, then address,
+enables and clock at the top). They block M1 to M4 only, so M5 to M7 pass over
+them. Their Liberty view is typical only, so sign-off derates them by 10%, and
+every figure that depends on them is an estimate. Access is 218 ps and setup
+and hold are 50 ps in that view.
+
+The flow finds the macros by instance name. The context macros are
+``u_ctx_bank.g_bank[b].u_sram_lo`` and ``u_sram_hi`` (bank b = QP[2:0]), and
+the timer macros ``u_timer.g_macro[m].u_sram`` (m = QP[2:1]), each holding
+``u_macro``.
+
+After core reset ``tpe_init`` writes zero to every row of all 20 macros at
+once, which takes 256 cycles. A zero word is a valid codeword and a disarmed
+timer entry, so every QP starts in RESET with no timer.
+
+
+ECC
+---
+
+Each context macro word is a (128,120) SEC-DED codeword. Bits 119:0 hold data
+and bits 127:120 the check bits (seven Hamming bits and an overall parity
+bit). C checks and corrects
+both codewords in one cycle. W encodes both before the write register.
+
+A single-bit error is corrected and counted in ``ecc_corrected``. A double-bit
+error in either codeword is counted in ``ecc_uncorrectable``, and the event
+takes the context as read but with state ERROR. Errors in a word that the
+event replaced with a bypass are not counted. The responses to both cases are
+in "Holbaek-TPE interface", section Configuration commands.
+
+For test, INJECT arms a one-shot flip register in ``tpe_ctx_bank`` for one QP.
+The next write of that QP's context inverts up to two stored bits (0 to 255)
+on its way into the bank or the write buffer.
+
+
+Configuration commands and clock-domain crossing
+------------------------------------------------
+
+Software writes the staging registers and then COMMAND on the AHB-Lite slave
+(``fab_clk``). The command crosses to the core on a four-phase request and
+acknowledge, and the core copies the whole command (opcode, QP, index, 224-bit
+data, inject bits) into its own registers when it sees the synchronized request
+rise, so that a fabric reset cannot change it while it runs. COUNTER, INJECT
+and unknown opcodes complete at once in the core. SETUP and QUERY enter the
+arbiter as configuration events with the highest priority, and complete when
+they leave W, with the new or current context as result. The core holds the
+result and raises the acknowledge. The fabric side copies the result into
+RESULT0 to RESULT6 when it sees the acknowledge rise, and drops the request.
+The core drops the acknowledge when it sees the request low.
+
+The command and result are held for the whole handshake, so only the request
+and acknowledge pass through ``tpe_sync`` synchronizers. STATUS.core_ready
+crosses the same way. AHB-Lite transfers never wait on the core. A command
+written while the core is in reset, initializing or busy gets an ERROR
+response.
+
+The handshake survives a reset of either side.
+
+* The core records a fall of the request while it works on a command, and that
+  command then completes without an acknowledge, so the next rise is always a
+  new command.
+* The fabric side's copy of the acknowledge resets to busy, so after a fabric
+  reset no request rises until the acknowledge has been seen low.
+* After a core reset, a request that is still high is taken as a new command
+  and runs again after initialization. Every command is idempotent, so this
+  does no harm.
+
+Every crossing is constrained with ``set_max_delay -ignore_clock_latency`` and
+``set_false_path -hold``, never with clock groups. The bound is one core
+period (1.111 ns). Held data has at least two core periods from the request
+edge before the core's copy register samples it, and at least two fabric
+periods on the way back, so the bound leaves a full period of margin. The reset
+pins are asynchronous inputs and get the same kind of bound into the first
+flop of their synchronizer.
+
+
+Clocks, resets and modes
+------------------------
+
+========  ===================================  ============================
+Clock     Period                               Uncertainty
+========  ===================================  ============================
+core_clk  1.111 ns in func and mbist,          setup 33 ps, hold 8 ps
+          10 ns in shift
+fab_clk   2.5 ns in func and mbist,            setup 75 ps, hold 8 ps
+          10 ns in shift
+========  ===================================  ============================
+
+The two clocks are asynchronous. Each reset pin (``core_rst_n``,
+``fab_rst_n``, active low) goes through a ``tpe_reset_sync`` of two plain
+flops in its own domain, on assertion as well as release. Only the
+synchronizer's output resets logic and forces the ready outputs low, so every
+flop and port enters and leaves reset on a clock edge, two or three cycles
+after the pin moves. The clock must run for reset to take effect. All other
+flops use a synchronous reset, because no ASAP7 scan flop has an asynchronous
+one, and pure datapath registers qualified by a valid bit have none. With
+``test_mode`` high, the reset comes straight from the pin.
+
+=============  ===================================================================
+Reset          Effect
+=============  ===================================================================
+core alone     ``rx_ready``, ``db_ready``, ``pb_valid``, ``cq_valid`` and
+               ``mbist_done`` go low. Queued events, responses and commands are
+               lost. After release, ``tpe_init`` clears every context and timer
+               (256 cycles), and only then do ``rx_ready``, ``db_ready`` and
+               STATUS.core_ready rise. The fabric registers are untouched.
+fabric alone   Staging, result and COMMAND registers clear. ``ahb_hreadyout``
+               stays high except in the first cycle of an ERROR, and every
+               transfer selected during reset gets the two-cycle ERROR from a
+               small self-clearing responder that fabric reset does not hold.
+               Core traffic is untouched, and a command in flight runs to its end
+               without delivering its result.
+=============  ===================================================================
+
+The responder's one state flop has no reset. It clears in the cycle after an
+ERROR and in every cycle in which no transfer is selected.
+
+======  ==========================================  ====================
+Mode    Case analysis                               Clocks
+======  ==========================================  ====================
+func    scan_en 0, test_mode 0, mbist_mode 0        both functional
+shift   scan_en 1, test_mode 1, mbist_mode 0        both at 10 ns
+mbist   scan_en 0, test_mode 0, mbist_mode 1        both functional
+======  ==========================================  ====================
+
+``test_mode`` and ``mbist_mode`` are static and change only while
+``core_rst_n`` is low.
+
+
+Ports
+-----
+
+The bit formats are in "Holbaek-TPE interface", sections Ports to Registers.
+
+=====================  ======================  ====  =====  ========  =======================
+Interface              Prefix                  Pins  Edge   Clock     Budget, in and out
+=====================  ======================  ====  =====  ========  =======================
+Receive header parser  ``rx_``                 162   west   core_clk  722 ps
+Doorbell engine        ``db_``                 130   north  core_clk  450 ps
+Packet builder         ``pb_``                 194   east   core_clk  555 ps
+Completions            ``cq_``                 130   east   core_clk  500 ps
+AHB-Lite slave         ``ahb_``                86    south  fab_clk   1,250 ps
+Test                   ``scan_``, ``test_``,   37    south  core_clk  own, in shift and mbist
+                       ``mbist_``
+Clocks and resets                              4     south
+=====================  ======================  ====  =====  ========  =======================
+
+The budget of an interface is its input delay and its output delay, including
+the ready signal that runs against the data. Budgets count from the mean clock
+arrival at the port registers. Minimum input and output delays are zero. The
+block has 743 signal pins.
+
+
+Floorplan
+---------
+
+**Size.** The core holds the macros and the synthesized cells at 53% starting
+utilization.
+
+* Macros: 16 x 16.72 x 84 = 22,472 um2 and 4 x 16.72 x 42 = 2,809 um2, so
+  25,281 um2 in all.
+* Cells: 6,500 to 8,000 um2 (planning estimate).
+* Core: (25,281 + 6,600) / 0.53 = 60,150 um2, which at 1.6:1 is 310 x 194 um.
+  With 8,000 um2 of cells it would be (25,281 + 8,000) / 0.53 = 62,794 um2, or
+  317 x 198 um.
+
+The outline is set from the first synthesis at 1.6:1, wider than tall, and then
+frozen. Cells then fill only about a fifth of the area outside the macros
+(6,600 of 34,860 um2), which leaves room for the channels and the 256-bit
+buses.
+
+**Macros.** The context banks sit in four corner clusters of two banks each,
+and the timer macros in two stacks of two at the east edge, beside the east
+clusters. A bank is a mirrored pair of macros whose pin edges face a shared
+channel of 15 um (``MY`` and ``R0`` in the north, ``R180`` and ``MX`` in the
+south), with the read-data pins at the end nearest the middle of the core. The
+back-to-back macros of neighbouring banks sit 1 um apart under a placement
+blockage.
+
+* Bank width: 16.72 + 15 + 16.72 = 48.4 um. Cluster: 2 x 48.4 + 1 = 97.9 um.
+* North row: 97.9 + 97.9 + 16.7 (timer stack) = 212.5 um of 310 um. About
+  80 um go to the centre column, and the remaining 17 um to the timer stacks'
+  pin channel and the edge clearance.
+* Height: a cluster and a timer stack are both 84 um tall, so the middle band
+  is 194 - 2 x 84 = 26 um (30 um at the larger outline).
+
+This leaves a cross of free core. The middle band runs from the parser pins on
+the west to the output pins on the east, and the centre column from the
+doorbell pins on the north to AHB-Lite and test on the south.
+
+**Channel width.** A bank has 2 x 267 = 534 signal pins (256 read data, 256
+write data, 2 x 11 address, enables and clock). We used the vertical tracks of
+the ASAP7 technology LEF (``asap7_tech_1x_201209``), M5 at a 48 nm pitch and M7
+at 64 nm (M6, horizontal, is 64 nm). A 15 um channel has 15 / 0.048 = 312 M5
+and 15 / 0.064 = 234 M7 tracks, 546 in all, or about 490 once straps and pin
+access take the same tenth that leaves 330 of 364 in 10 um. That is fewer than
+534, so the channel cannot take every wire alone.
+
+* The write bus (256 wires) arrives over the cluster on M6 and drops straight
+  onto the write-data pins, so it uses no length of channel track.
+* Read data can also run on M5 and M7 over the bank's own macros, which have
+  about 348 + 261 = 609 tracks each.
+* The channel then carries at most 256 read-data and 22 control wires, 278 of
+  about 490 tracks (57%), beside the collar muxes and hold buffers.
+
+Rows in a 15 um channel get tap cells, which rows under 14 um would not. The
+two banks of a channel column meet in a local 2:1 read mux at the channel mouth,
+which halves the read wires that turn toward the read register. The channel
+width and layer use are confirmed at global route from the congestion map.
+
+==========================  =============================================================
+Region                      Logic
+==========================  =============================================================
+West arm                    Parser input buffers, next to the ``rx_`` pins
+Centre, west                Arbiter, hazard tags, doorbell input buffers under ``db_``
+Centre                      Read register, write buffer, ECC, update unit
+Centre, east and east arm   Output queues and port registers, timer unit
+Centre, south               AHB-Lite, CDC, counters, MBIST controller, reset synchronizers
+==========================  =============================================================
+
+**Pins.** Each interface sits on its edge, centred on the arm of the cross that
+leads to its logic. West and east pins use M4 and M6, north and south pins M5
+and M7, on every second track. That gives 1 / 0.096 + 1 / 0.128 = 18.2 pins per
+um of edge.
+
+=====  ====  =================  ==========================
+Edge   Pins  Interfaces         Edge length used
+=====  ====  =================  ==========================
+west   162   ``rx_``            8.9 um of the 26 um band
+north  130   ``db_``            7.1 um of the 80 um column
+east   324   ``pb_``, ``cq_``   17.8 um of the 26 um band
+south  127   AHB-Lite, test,    7.0 um of the 80 um column
+             clocks, resets
+=====  ====  =================  ==========================
+
+
+Power grid
+----------
+
+Standard-cell rows get M1 and M2 rails. Straps run on M5 and M6, and wide
+straps on M8 and M9, with the block's supply pins on M9. Over the macros the M5
+straps join the macros' M4 supply pins. Signals use M1 to M7 only, so M8 and
+M9 carry nothing but power.
+
+The static IR drop must stay within 3% per rail, which is 21 mV at 0.70 V and
+19 mV at the slow corner's 0.63 V. The macros are taken at 5 mW per
+``fakeram_256x128`` and 3 mW per ``fakeram_256x64`` (estimates), which gives
+16 x 5 + 4 x 3 = 92 mW, or 146 mA at 0.63 V. Cell power comes from the
+sustained workload run's activity. The drop is measured from the M9 pins, so
+the chip top's drop to those pins adds to it (see "Holbaek-TPE integration
+notes", section Power).
+
+
+Clock tree
+----------
+
+Both clocks enter on the south edge. The core tree drives about 9,000 flops
+and the 20 macros. The fabric tree is small and stays in the south centre.
+Clock gates sit at the leaves, one per register of 32 bits or more that shares
+a load enable.
+
+The macros hang on the core tree about 50 ps ahead of the flops (estimate). At
+the fast corner a scan flop and a collar mux give about 43 ps of data delay,
+against 50 ps of macro hold plus 8 ps of uncertainty, so with a common clock
+all 2,504 macro inputs would fail hold by 15 ps. With the macro clock 50 ps
+early they pass with about 35 ps. The cost falls on the R-stage paths into the
+macros, which keep 1,111 - 33 - 50 - 50 = 978 ps for clock-to-output, collar
+mux and wire. The context read gains the same 50 ps.
+
+The port registers are kept near the mean clock arrival, because the port
+budgets count from it.
+
+
+Test
+----
+
+**Scan.** Synthesis uses plain flops, and a script swaps in ASAP7 scan flops
+(``SDFH``, QN output only). Placement stitches them into at most 16 chains of
+at most 650 flops, each chain in one clock domain, which gives
+16 x 650 = 10,400 flops of capacity against about 9,000 flops. Clock gates take
+``scan_en`` on their test enable, and the reset synchronizers are not scanned.
+
+Because a chain holds one domain, the fabric flops (about 540, mostly the 224
+staging and 224 result bits) take one chain, and the core flops get the other
+15, 15 x 650 = 9,750. The first estimate of 9,000 flops assumed one timer
+command queue, and the four queues of 8 commands of 36 bits add about 860. The core then
+has about 9,300 flops against 9,750 (95%, estimate). The first synthesis
+confirms the count before ``WB_DEPTH`` is set, and each write-buffer entry
+costs 268 flops.
+
+**Memory BIST.** Each collar adds one 2:1 mux on a macro's address, write
+data, write enable and chip enable, and nothing on read data. ``tpe_mbist``
+runs March C- (10N, N = 256 rows) at core speed, and its comparators sit behind
+the first flops after the macros.
+
+* The context banks are read one bank per cycle through the bank select into
+  the read register, so a read element takes 8N cycles.
+* The first write element goes to every bank at once, N cycles.
+* In each read-then-write element, bank k is written in the cycle that reads
+  bank k+1, so the writes cost no extra cycles.
+* Context array: N + 5 x 8N = 41N = 10,496 cycles, against 12,000, leaving
+  1,504 cycles (12.5%).
+* The timer macros run in parallel through their own read registers.
+
+Writing every bank at once after its reads would add a cycle per row to each
+of the four read-then-write elements, 45N = 11,520 cycles. That leaves 480
+cycles (4%) for the reset synchronizer, the turnarounds between elements and
+the read pipeline, and no room for any change to the march, so we do not use
+it.
+
+In BIST the controller's address and enables leave its own flops and pass the
+collar muxes in cycle t. The bank's 256 bits sit in the read register in cycle
+t+2, and the timer macros' read data is valid in t+2 too. ``mbist_done`` rises
+within 12,000 cycles of the ``core_rst_n`` rise, with ``mbist_fail`` valid. The
+routed design has no test logic between any macro's read data and its first
+flop.
+
+
+Targets and budgets
+-------------------
+
+Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+SLVT cells make up at most 32% of the cells, and LVT is unrestricted. The
+figures below are planning figures and derivations. The measured ones are in
+the run table under runs/.
+
+=====================  ==============================================================
+Item                   Budget
+=====================  ==============================================================
+Parser input to flop   1,111 - 722 - 33 = 356 ps, less setup and OCV. ``rx_ready``
+                       has the same 356 ps from clock to pin.
+Doorbell               1,111 - 450 - 33 = 628 ps
+Packet builder         1,111 - 555 - 33 = 523 ps
+Completions            1,111 - 500 - 33 = 578 ps
+AHB-Lite               2,500 - 1,250 - 75 = 1,175 ps
+Context read           218 x 1.1 = 240 ps access, about 70 ps of wire, bank and
+                       write-buffer select and setup, about 460 ps of
+                       1,111 - 33 + 50 = 1,128 ps (estimate)
+Update loop            2:1 bypass, 24-bit compare, 24-bit add, select, about
+                       600 ps of 1,078 ps at SS (estimate)
+Flops                  about 9,000 at first estimate, about 9,860 with four timer queues,
+                       against 16 x 650 = 10,400 (estimate)
+MBIST                  41N = 10,496 of 12,000 cycles
+Response latency       7 of 8 cycles
+Static IR drop         3% per rail, with macro power as estimated above
+=====================  ==============================================================
+
+The testbench prints ``events_per_kcycle`` from the sustained workload run
+(at least 1,000), ``response_latency_cycles`` from the run with no contention
+(at most 8), and ``mbist_cycles`` from the MBIST run (at most 12,000).
+
+
+Protocol models
+---------------
+
+The ordering and replay rules of the pipeline and of the command handshake are
+checked in small Murphi models. The models, what they check, what they leave
+out and the tests that came from them are described in "Holbaek-TPE protocol
+models".
