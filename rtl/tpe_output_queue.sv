@@ -1,0 +1,103 @@
+// Output queue: a port register in front of a small FIFO, eight entries in all.
+// A push into an empty queue goes straight to the port register, so a
+// response pushed at the end of W is on the port in the next cycle.
+module tpe_output_queue #(
+  parameter int WIDTH = 192,
+  parameter int DEPTH = 8
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+
+  input  logic push,
+  input  logic [WIDTH-1:0] push_data,
+
+  output logic port_valid,
+  input  logic port_ready,
+  output logic [WIDTH-1:0] port_data,
+  output logic pop
+);
+
+  localparam int FIFO_DEPTH = DEPTH - 1;
+  localparam int POINTER_W = (FIFO_DEPTH > 8) ? 4 : (FIFO_DEPTH > 4) ? 3 : (FIFO_DEPTH > 2) ? 2 : 1;
+
+  logic [FIFO_DEPTH-1:0][WIDTH-1:0] fifo_data;
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] read_pointer;
+  logic [POINTER_W:0] fifo_count;
+  logic fifo_empty;
+  logic port_free;
+  logic take_fifo;
+  logic take_push;
+  logic fifo_push;
+  logic port_load;
+  logic port_full;
+
+  // the port goes quiet in the first cycle of reset, not one cycle later
+  assign port_valid = port_full & ~rst;
+  assign pop = port_valid & port_ready;
+  assign port_free = ~port_full | port_ready;
+  assign fifo_empty = (fifo_count == '0);
+  assign take_fifo = port_free & ~fifo_empty;
+  assign take_push = port_free & fifo_empty & push;
+  assign fifo_push = push & ~take_push;
+  assign port_load = take_fifo | take_push;
+
+  // FIFO entries
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
+    logic gated_clk;
+    logic [WIDTH-1:0] data_q;
+
+    tpe_clock_gate u_gate (
+      .clk(clk),
+      .enable(fifo_push & (write_pointer == POINTER_W'(entry))),
+      .test_enable(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      data_q <= push_data;
+    end
+
+    assign fifo_data[entry] = data_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (fifo_push) begin
+        write_pointer <= (write_pointer == POINTER_W'(FIFO_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (take_fifo) begin
+        read_pointer <= (read_pointer == POINTER_W'(FIFO_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      fifo_count <= fifo_count + (POINTER_W + 1)'(fifo_push) - (POINTER_W + 1)'(take_fifo);
+    end
+  end
+
+  // port register
+  logic port_clk;
+
+  tpe_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(port_load),
+    .test_enable(scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data <= take_fifo ? fifo_data[read_pointer] : push_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_full <= 1'b0;
+    end else if (port_free) begin
+      port_full <= port_load;
+    end
+  end
+
+endmodule
