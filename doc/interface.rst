@@ -185,8 +185,8 @@ REQ and REQ_LAST (our responder). Let ``d = psn - epsn``.
   ``nak_sent = 1``; otherwise nothing goes out.
 * ``d >= 2^23``, a duplicate: counted in ``psn_errors``. An ACK request goes
   out at once (psn = epsn - 1, msn, credit = rq_credits) and ``ack_cnt = 0``.
-* any other ``d`` (ahead by the window or more): counted in ``psn_errors`` and
-  dropped.
+* any other ``d`` (ahead by the window or more): counted in ``psn_errors``
+  only. Nothing goes out and nothing changes.
 
 ACK (our requester). Let ``a = psn - una_psn``. If ``a < out``, then
 ``una_psn = psn + 1``, ``progress = 1``, ``credits`` takes the ACK's credit
@@ -231,11 +231,14 @@ Timer
 Arming sets the QP's deadline to ``now + timeout`` ticks, where a tick is 16
 core cycles and ``now`` counts ticks from the end of core reset. The timer unit
 sweeps every QP at least once in 2,048 core cycles, and an armed entry whose
-deadline has passed (``now > deadline``) sends a TIMEOUT event. A timeout therefore arrives between
+deadline has passed (``now > deadline``) sends a TIMEOUT event. A timeout
+therefore arrives between
 ``16 * timeout`` and ``16 * (timeout + 1) + 2,100`` core cycles after the event
 that armed it was issued, when nothing holds issue. An expired entry can send
 further TIMEOUT events until the first one is processed. Those carry the same
-generation and are dropped.
+generation and are dropped. Because the sweep can also read an entry just
+before a queued re-arm reaches it, the number of timeouts counted in
+``dropped`` is not predictable from the ports.
 
 Configuration commands
 ----------------------
@@ -255,6 +258,8 @@ Opcode     Effect
 3 COUNTER  RESULT0 takes counter ``index``; RESULT1 to RESULT6 are zero.
 4 INJECT   Arms error injection: the next write of the QP's context to its
            bank inverts the stored bits that INJECT names. The result is zero.
+           One injection is armed at a time, and a new INJECT replaces one
+           that has not been used yet.
 =========  ===============================================================
 
 SETUP and QUERY are events on the QP like any other. They issue ahead of
@@ -263,12 +268,13 @@ before them, and every event issued after them sees their update.
 
 The next write of a context goes out when the last event of a run on that QP
 passes the end of the pipeline. To make a test read a corrupted word, send an
-INJECT, one event on the QP, wait 20 cycles, then another event. A
-single-bit error is corrected and counted in ``ecc_corrected``. A double-bit
+INJECT, one event on the QP, wait 20 cycles, then another event. An
+event whose read needed a single-bit correction, in either codeword or both,
+adds one to ``ecc_corrected``. A double-bit
 error in either codeword is counted in ``ecc_uncorrectable``, the context is
 taken as read but its state becomes ERROR, and an RX, doorbell or timeout event
 returns an ERROR completion with status ECC and psn zero and is otherwise
-dropped. A SETUP on such a context works normally. A QUERY returns it with
+dropped (not counted in ``dropped``). The flipped bits stay in the context. A SETUP on such a context works normally. A QUERY returns it with
 state ERROR. An error in a word that the event does not use, because a newer
 update reached it through the bypass, is not counted.
 
@@ -367,15 +373,17 @@ cleared in 256 cycles (initialization), and only then do ``rx_ready``,
 ``db_ready`` and STATUS.core_ready rise. A core reset never disturbs the fabric
 registers. A command that was running is executed again after initialization
 if the fabric still requests it, which is harmless because every context is
-zero then.
+zero then. STATUS.core_ready falls a few fabric cycles after the core
+enters reset, and a command accepted before it falls waits for initialization
+and then runs.
 
 ``fab_rst_n`` is synchronized to ``fab_clk`` the same way. While the fabric
 logic is in reset, every transfer to the block gets the two-cycle ERROR
 response, ``ahb_hreadyout`` is high except in the first cycle of each ERROR,
-and reads return zero. Reset clears the
-staging, result and COMMAND registers, and STATUS.busy reads set until the
-core side has finished any command that was in flight, without delivering its
-result. A fabric reset never disturbs traffic on the core ports, and a command
+and reads return zero. Reset clears the staging, result and COMMAND
+registers. STATUS.busy reads set for a few cycles after every fabric reset,
+and until the core side has finished any command that was in flight, whose
+result is not delivered. Software polls STATUS.busy before its first command. A fabric reset never disturbs traffic on the core ports, and a command
 that was in flight still runs to its end.
 
 With ``test_mode`` high, both resets come straight from their pins.
