@@ -74,9 +74,11 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
-      "flow/constraints/tpe_func.sdc"
+      "flow/constraints/tpe_func.sdc",
+      "flow/constraints/tpe_shift.sdc",
+      "flow/constraints/tpe_mbist.sdc"
     ]
   },
   "goal": {

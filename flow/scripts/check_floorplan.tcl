@@ -1,0 +1,305 @@
+# Holds a placed tpe_top and the flow settings to the floorplan and scan targets.
+# CHECKED_ODB names the database; SETTINGS_OVERRIDE, if set, is sourced after the settings.
+
+source $::env(FLOW_SETTINGS)
+if {[info exists ::env(SETTINGS_OVERRIDE)]} {
+  source $::env(SETTINGS_OVERRIDE)
+}
+set build $::env(BUILD_DIR)
+read_db $::env(CHECKED_ODB)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+
+set failures 0
+proc verdict {ok name detail} {
+  if {$ok} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr ::failures
+  }
+}
+
+proc level {layer_name} {
+  set layer [$::tech findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    return 99
+  }
+  return [$layer getRoutingLevel]
+}
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# settings
+verdict [expr {$core_utilization == 0.53}] "settings utilization" "starting utilization $core_utilization, target 0.53"
+verdict [expr {$die_aspect == 1.6}] "settings aspect" "die aspect $die_aspect, target 1.6"
+foreach {name layers} [list signal_layers $signal_layers clock_layers $clock_layers \
+                         pin_layers_horizontal $pin_layers_horizontal pin_layers_vertical $pin_layers_vertical] {
+  set levels [lmap layer $layers { level $layer }]
+  set ok [expr {[tcl::mathfunc::min {*}$levels] >= 1 && [tcl::mathfunc::max {*}$levels] <= 7}]
+  verdict $ok "settings $name" "$layers, signals only on M1 to M7"
+}
+verdict [expr {$power_pin_layer eq "M9"}] "settings supply pins" "block supply pins on $power_pin_layer, target M9"
+verdict [expr {$scan_max_chains <= 16 && $scan_max_chain_length <= 650}] "settings scan" \
+  "$scan_max_chains chains of at most $scan_max_chain_length flops, limit 16 of 650"
+
+# outline
+set die [$block getDieArea]
+set width [microns [$die dx]]
+set height [microns [$die dy]]
+set aspect [expr {$width / $height}]
+verdict [expr {abs($aspect - 1.6) <= 0.005 * 1.6 && $width > $height}] "outline" \
+  [format "die %.3f x %.3f um, aspect %.4f" $width $height $aspect]
+
+# starting utilization, from the floorplan checkpoint
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $build/2_1_floorplan.odb
+set start_block [[$start_db getChip] getBlock]
+set area 0.0
+foreach inst [$start_block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set core [$start_block getCoreArea]
+set utilization [expr {$area / ([microns [$core dx]] * [microns [$core dy]])}]
+verdict [expr {abs($utilization - 0.53) <= 0.02}] "utilization" \
+  [format "%.1f%% of the core at the floorplan, target 53%% within 2 points" [expr {100 * $utilization}]]
+odb::dbDatabase_destroy $start_db
+
+# macros: row, orientation, and pin edges facing the channel
+set macros {}
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend macros $inst
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] > $middle ? "north" : "south"}]
+  if {[regexp {g_bank\\?\[([0-7])\\?\]\.u_sram_(lo|hi)\.} $name -> bank half]} {
+    set planned_row [expr {$bank < 4 ? "north" : "south"}]
+    set planned [dict get $bank_orient $planned_row $half]
+  } elseif {[regexp {g_macro\\?\[([0-3])\\?\]\.u_sram\.} $name -> macro]} {
+    set planned_row [expr {$macro < 2 ? "north" : "south"}]
+    set planned [dict get $timer_orient $planned_row]
+  } else {
+    verdict 0 "macro $name" "not in the plan"
+    continue
+  }
+  verdict [expr {$row eq $planned_row && [$inst getOrient] eq $planned && [$inst isFixed]}] "macro $name" \
+    "[$inst getOrient] in the $row row, plan $planned in the $planned_row row"
+}
+verdict [expr {[llength $macros] == 20}] "macro count" "[llength $macros] macros, plan 20"
+
+# keep-outs: back-to-back macros have a placement blockage over their gap,
+# and channels between facing pin edges are at least bank_channel wide
+set blockages [$block getBlockages]
+set gaps 0
+set covered 0
+set narrow {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach other $macros {
+    set far [$other getBBox]
+    if {[$box yMax] <= [$far yMin] || [$far yMax] <= [$box yMin]} continue
+    set gap [microns [expr {[$far xMin] - [$box xMax]}]]
+    if {$gap <= 0} continue
+    set faces_pins [expr {[$inst getOrient] in {MY R180} && [$other getOrient] in {R0 MX}}]
+    if {$faces_pins && $gap < $bank_channel - 0.01} {
+      lappend narrow [format "%s %.2f um" [$inst getName] $gap]
+    }
+    if {$gap > 2 * $macro_gap} continue
+    incr gaps
+    foreach blockage $blockages {
+      set keepout [$blockage getBBox]
+      if {[$blockage isSoft]} continue
+      if {[$keepout xMin] <= [$box xMax] && [$keepout xMax] >= [$far xMin] &&
+          [$keepout yMin] <= max([$box yMin], [$far yMin]) && [$keepout yMax] >= min([$box yMax], [$far yMax])} {
+        incr covered
+        break
+      }
+    }
+  }
+}
+verdict [expr {$gaps == 8 && $covered == $gaps}] "keep-outs" "$covered of $gaps back-to-back gaps under a placement blockage, plan 8"
+verdict [expr {![llength $narrow]}] "channels" "channels narrower than $bank_channel um: [expr {[llength $narrow] ? $narrow : "none"}]"
+set rows_over_macros 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$row_box xMin] < [$box xMax] && [$box xMin] < [$row_box xMax] && [$row_box yMin] < [$box yMax] && [$box yMin] < [$row_box yMax]} {
+      incr rows_over_macros
+    }
+  }
+}
+verdict [expr {$rows_over_macros == 0}] "row halo" "$rows_over_macros rows run under a macro"
+
+# pins: side per interface, signal layers, supply pins
+proc side_of {box} {
+  set die [$::block getDieArea]
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  if {[$box yMax] == [$die yMax]} { return north }
+  if {[$box yMin] == [$die yMin]} { return south }
+  return inside
+}
+set misplaced {}
+set unplanned {}
+set pins_checked 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set planned ""
+  foreach {side patterns} $pin_sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set planned $side
+      }
+    }
+  }
+  if {$planned eq ""} {
+    lappend unplanned $name
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[side_of $box] ne $planned || [level $layer] > 7} {
+        lappend misplaced "$name ([side_of $box], $layer)"
+      }
+    }
+  }
+  incr pins_checked
+}
+verdict [expr {![llength $unplanned]}] "pin plan" "ports without a side: [expr {[llength $unplanned] ? $unplanned : "none"}]"
+verdict [expr {![llength $misplaced]}] "pin sides" \
+  "$pins_checked ports, off their side or above M7: [expr {[llength $misplaced] ? [lrange $misplaced 0 9] : "none"}]"
+foreach supply {VDD VSS} {
+  set layers {}
+  set bterm [$block findBTerm $supply]
+  if {$bterm ne "NULL"} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  set layers [lsort -unique $layers]
+  verdict [expr {$layers eq $power_pin_layer}] "supply pins $supply" "on [expr {[llength $layers] ? $layers : "no layer"}]"
+}
+
+# routing layers: nothing but the supplies above M7
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {[level [[$shape getTechLayer] getName]] > 7} {
+        incr high_wires
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [level [[$box getTechLayer] getName]] > 7} {
+        incr high_wires
+      }
+    }
+  }
+}
+verdict [expr {$high_wires == 0}] "signal layers" "$high_wires signal shapes above M7"
+
+# scan: every flop but the reset synchronizers is a scan flop on scan_en
+proc driving_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
+set scan_flops {}
+set plain_flops {}
+set bad_enable {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    lappend scan_flops $inst
+    if {[driving_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
+      lappend bad_enable [$inst getName]
+    }
+  } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $master]} {
+    lappend plain_flops $inst
+  }
+}
+set synchronizers 0
+foreach inst $plain_flops {
+  set source [driving_port [[$inst findITerm D] getNet]]
+  if {$source in {core_rst_n fab_rst_n}} {
+    incr synchronizers
+  }
+}
+verdict [expr {[llength $plain_flops] == 4 && $synchronizers == 2}] "plain flops" \
+  "[llength $plain_flops] flops without scan, of which $synchronizers take a reset pin; plan: the two reset synchronizers' 4 flops"
+verdict [expr {[llength $scan_flops] > 0 && ![llength $bad_enable]}] "scan enable" \
+  "[llength $scan_flops] scan flops, [llength $bad_enable] with SE not on scan_en"
+
+# chains, once stitched: from each scan_in port along SI and QN
+set stitched 0
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]] && [llength [[$bterm getNet] getITerms]]} {
+    set stitched 1
+  }
+}
+if {!$stitched} {
+  puts "SKIP scan chains: not stitched yet, no scan_in port drives a flop"
+} else {
+  set lengths {}
+  set chained 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set length 0
+    while {$net ne "NULL"} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+          set next [$iterm getInst]
+        }
+      }
+      if {$next eq "" || $length > [llength $scan_flops]} break
+      incr length
+      set net [[$next findITerm QN] getNet]
+    }
+    lappend lengths $length
+    incr chained $length
+  }
+  set chains [llength [lsearch -all -not $lengths 0]]
+  set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+  verdict [expr {$chains <= $scan_max_chains && $longest <= $scan_max_chain_length && $chained == [llength $scan_flops]}] "scan chains" \
+    "$chains chains, longest $longest flops, $chained of [llength $scan_flops] scan flops chained"
+}
+
+if {$failures} {
+  error "$failures floorplan or scan targets missed"
+}
+puts "all floorplan and scan targets met"

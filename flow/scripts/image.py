@@ -1,0 +1,41 @@
+# Draws the box list of a placed design into a PNG (klayout -zz -r, with -rd boxes, png, width)
+import pya
+
+palette = ["#e6194b", "#3cb44b", "#4363d8", "#f58231", "#911eb4", "#42d4f4", "#f032e6",
+           "#bfef45", "#469990", "#9a6324", "#800000", "#808000", "#000075", "#ffe119"]
+fixed = {"die": "#ffffff", "macro": "#a0a0a0", "blockage": "#000000", "top": "#606060"}
+
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("placed")
+layers = {}
+with open(boxes) as listing:
+    for line in listing:
+        group, x1, y1, x2, y2 = line.split()
+        if group not in layers:
+            layers[group] = layout.layer(len(layers) + 1, 0, group)
+        top.shapes(layers[group]).insert(pya.DBox(float(x1), float(y1), float(x2), float(y2)))
+
+view = pya.LayoutView()
+view.show_layout(layout, False)
+view.max_hier()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+units = sorted(group for group in layers if group not in fixed)
+order = ["die", "macro", "blockage", "top"] + units
+for group in order:
+    if group not in layers:
+        continue
+    color = fixed.get(group) or palette[units.index(group) % len(palette)]
+    properties = pya.LayerPropertiesNode()
+    properties.source = "%d/0" % (layout.get_info(layers[group]).layer)
+    properties.name = group
+    properties.fill_color = int(color[1:], 16)
+    properties.frame_color = 0x000000 if group in ("die", "macro", "blockage") else int(color[1:], 16)
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
+
+extent = top.dbbox()
+view.zoom_box(extent)
+width = int(width)
+view.save_image(png, width, int(round(width * extent.height() / extent.width())))
