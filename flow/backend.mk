@@ -1,0 +1,108 @@
+# Holbaek-TPE: scan chains to the final database and the hand-off views.
+# Included by the Makefile, whose stamp and run macros it uses.
+
+VIEWS_DIR ?= build/views
+CORNER_SCRIPTS := flow/scripts/corners.tcl
+
+# Set ECO=1 to take the final database from the ECO stage.
+ECO ?= 0
+FINAL_SOURCE := $(if $(filter 1,$(ECO)),5_4_eco,5_3_fill)
+
+# Parasitics that an earlier sign-off run extracted, read by the ECO stage when present.
+SIGNOFF_PARASITICS ?= build/signoff/parasitics
+
+.PHONY: stitch cts groute droute fill final eco views
+
+# scan chains, stitched by placement
+$(B)/3_3_scan_stitch.stamp: $(B)/3_2_place.odb FORCE
+	$(call stamp,scan,$(B)/3_2_place.odb flow/scripts/open.tcl flow/scripts/scan_stitch.tcl)
+
+$(B)/3_3_scan_stitch.odb: $(B)/3_3_scan_stitch.stamp
+	$(call run,$(OPENROAD) flow/scripts/scan_stitch.tcl,3_3_scan_stitch)
+
+stitch: $(B)/3_3_scan_stitch.odb
+
+# clock trees and repair at both corners
+$(B)/4_1_cts.stamp: $(B)/3_3_scan_stitch.odb FORCE
+	$(call stamp,synthesis|routing,$(B)/3_3_scan_stitch.odb $(CORNER_SCRIPTS) flow/scripts/cts.tcl $(CONSTRAINTS))
+
+$(B)/4_1_cts.odb: $(B)/4_1_cts.stamp
+	$(call run,$(OPENROAD) flow/scripts/cts.tcl,4_1_cts)
+
+cts: $(B)/4_1_cts.odb
+
+# global route
+$(B)/5_1_global_route.stamp: $(B)/4_1_cts.odb FORCE
+	$(call stamp,synthesis|routing,$(B)/4_1_cts.odb $(CORNER_SCRIPTS) flow/scripts/global_route.tcl $(CONSTRAINTS))
+
+$(B)/5_1_global_route.odb: $(B)/5_1_global_route.stamp
+	$(call run,$(OPENROAD) flow/scripts/global_route.tcl,5_1_global_route)
+
+groute: $(B)/5_1_global_route.odb
+
+# detailed route
+$(B)/5_2_detail_route.stamp: $(B)/5_1_global_route.odb FORCE
+	$(call stamp,routing,$(B)/5_1_global_route.odb $(CORNER_SCRIPTS) flow/scripts/detail_route.tcl)
+
+$(B)/5_2_detail_route.odb: $(B)/5_2_detail_route.stamp
+	$(call run,$(OPENROAD) flow/scripts/detail_route.tcl,5_2_detail_route)
+
+droute: $(B)/5_2_detail_route.odb
+
+# filler cells
+$(B)/5_3_fill.stamp: $(B)/5_2_detail_route.odb FORCE
+	$(call stamp,routing,$(B)/5_2_detail_route.odb $(CORNER_SCRIPTS) flow/scripts/fill.tcl)
+
+$(B)/5_3_fill.odb: $(B)/5_3_fill.stamp
+	$(call run,$(OPENROAD) flow/scripts/fill.tcl,5_3_fill)
+
+fill: $(B)/5_3_fill.odb
+
+# ECO on the filled database, with sign-off's parasitics where they exist
+$(B)/5_4_eco.stamp: $(B)/5_3_fill.odb FORCE
+	$(call stamp,synthesis|routing,$(B)/5_3_fill.odb $(CORNER_SCRIPTS) flow/scripts/eco.tcl $(CONSTRAINTS) $(wildcard $(SIGNOFF_PARASITICS)/*.spef))
+
+$(B)/5_4_eco.odb: $(B)/5_4_eco.stamp
+	$(call run,env SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(OPENROAD) flow/scripts/eco.tcl,5_4_eco)
+
+eco: $(B)/5_4_eco.odb
+
+# final database, DEF, netlist and GDS
+$(B)/6_final.stamp: $(B)/$(FINAL_SOURCE).odb FORCE
+	$(call stamp,routing,$(B)/$(FINAL_SOURCE).odb $(CORNER_SCRIPTS) flow/scripts/final.tcl,$(FINAL_SOURCE))
+
+$(B)/6_final.odb: $(B)/6_final.stamp
+	$(call run,env FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) flow/scripts/final.tcl,6_final)
+
+$(B)/6_final.gds $(B)/6_final.v $(B)/6_final.def: $(B)/6_final.odb
+
+final: $(B)/6_final.odb
+
+# hand-off views
+# Each timing model and each mode's SDC is written in a session of its own:
+# with several corners loaded, a fast model takes the slow clock-to-output.
+VIEW_CORNERS := slow typical fast
+
+$(VIEWS_DIR)/tpe_top.gds: $(B)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/tpe_top.v: $(B)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/tpe_top.lef: $(B)/6_final.odb flow/scripts/views.tcl
+	@mkdir -p $(@D)
+	$(call run,env VIEW=lef VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/scripts/views.tcl,views_lef)
+
+$(VIEWS_DIR)/tpe_top_%.lib $(VIEWS_DIR)/tpe_top_%.spef: $(B)/6_final.odb flow/scripts/views.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	$(call run,env VIEW=corner VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/scripts/views.tcl,views_$*)
+
+$(VIEWS_DIR)/tpe_top_%.sdc: $(B)/6_final.odb $(VIEWS_DIR)/tpe_top_slow.spef flow/scripts/views.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	$(call run,env VIEW=mode SDC_FILE=flow/constraints/tpe_$*.sdc VIEW_MODE=$* VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/scripts/views.tcl,views_$*)
+
+views: $(VIEWS_DIR)/tpe_top.gds $(VIEWS_DIR)/tpe_top.v $(VIEWS_DIR)/tpe_top.lef \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/tpe_top_$(corner).lib) \
+       $(foreach mode,$(MODES),$(VIEWS_DIR)/tpe_top_$(mode).sdc)

@@ -1,0 +1,112 @@
+# ECO on the filled database: repair against sign-off's parasitics, reroute what changed
+source [file join [file dirname [info script]] corners.tcl]
+read_db $build/5_3_fill.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports {scan_en mbist_mode}]
+set_wire_parasitics
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+
+# parasitics
+# Sign-off's SPEF for each corner where an earlier run left it, else our own
+# extraction with the kit's single set of rules.
+set spef_dir $::env(SIGNOFF_PARASITICS)
+set spefs [dict create]
+foreach {corner patterns} {slow {*SS*.spef *slow*.spef} fast {*FF*.spef *fast*.spef}} {
+  foreach pattern $patterns {
+    set found [glob -nocomplain -directory $spef_dir $pattern]
+    if {[llength $found] == 1} {
+      dict set spefs $corner [lindex $found 0]
+      break
+    }
+  }
+}
+if {[dict size $spefs] == 2} {
+  dict for {corner spef} $spefs {
+    puts "$corner parasitics from $spef"
+    read_spef -corner $corner $spef
+  }
+} else {
+  puts "no sign-off parasitics in $spef_dir: extracting"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/5_4_eco_before.spef
+  read_spef -corner slow $build/5_4_eco_before.spef
+  read_spef -corner fast $build/5_4_eco_before.spef
+}
+report_corners "before the ECO"
+
+# Pins and places of every net, to find the ones that the repair touches.
+proc net_shapes {} {
+  set shapes [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+
+remove_fillers
+set before [net_shapes]
+set kept [dict create]
+foreach inst [$block getInsts] {
+  dict set kept [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_hold 10
+
+# Only new and resized cells move in legalisation.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $kept $name] && [dict get $kept $name] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved are removed and routed again.
+set after [net_shapes]
+set rerouted 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "ECO: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+
+detailed_route \
+  -bottom_routing_layer [lindex $signal_layers 0] \
+  -top_routing_layer [lindex $signal_layers 1] \
+  -output_drc $build/reports/eco_drc.rpt \
+  -droute_end_iter 64 \
+  -or_seed 1 \
+  -verbose 1
+check_antennas -report_file $build/reports/eco_antennas.rpt
+
+filler_placement $fillers
+global_connect
+check_supplies
+
+write_db $build/5_4_eco.odb

@@ -1,0 +1,62 @@
+# Global route, with repair against the routed estimates
+source [file join [file dirname [info script]] corners.tcl]
+read_db $build/4_1_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports {scan_en mbist_mode}]
+set_wire_parasitics
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+set_dont_use $dont_use
+
+# The route stops here on any overflow, and detailed routing is not tried.
+# The congested database and the map are kept for the floorplan's owner.
+set congestion_report $build/reports/5_1_global_route_congestion.rpt
+file mkdir $build/reports
+utl::teeStringBegin
+global_route -congestion_iterations 20 -congestion_report_file $congestion_report -allow_congestion -verbose
+set log [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
+  error "global_route printed no congestion total"
+}
+if {$overflow > 0} {
+  write_db $build/5_1_global_route_congested.odb
+  error "global route left an overflow of $overflow; map in $congestion_report"
+}
+
+# antennas
+# The kit's technology LEF states no antenna rules. Should it gain some, the
+# nets are repaired here, ahead of detailed routing.
+set antenna_layers 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} {
+    incr antenna_layers
+  }
+}
+if {$antenna_layers} {
+  repair_antennas -iterations 5 -ratio_margin 30
+}
+
+# repair on the global routes, rerouting what it changes
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_hold 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
+
+global_connect
+check_supplies
+
+write_db $build/5_1_global_route.odb
