@@ -57,13 +57,26 @@
   "bench": {
     "top": "tpe_tb",
     "files": [
+      "tb/tpe_ref_model.sv",
+      "tb/tpe_scoreboard.sv",
       "tb/tpe_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=mbist",
+      "+test=bank_skew",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=fab_reset",
+      "+test=ahb",
+      "+test=ecc",
+      "+test=timeout",
+      "+test=hazards",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

@@ -388,9 +388,9 @@ and then runs.
 logic is in reset, every transfer to the block gets the two-cycle ERROR
 response, ``ahb_hreadyout`` is high except in the first cycle of each ERROR,
 and reads return zero. Reset clears the staging, result and COMMAND
-registers. STATUS.busy reads set for a few cycles after every fabric reset,
-and until the core side has finished any command that was in flight, whose
-result is not delivered. Software polls STATUS.busy before its first command. A fabric reset never disturbs traffic on the core ports, and a command
+registers. After a fabric reset, STATUS.busy reads set only until the core side has
+finished a command that was in flight, whose result is not delivered, so a
+command can be written in the first cycle after the reset when none was. A fabric reset never disturbs traffic on the core ports, and a command
 that was in flight still runs to its end.
 
 With ``test_mode`` high, both resets come straight from their pins.

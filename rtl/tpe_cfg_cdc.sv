@@ -54,29 +54,26 @@ module tpe_cfg_cdc (
     end
   end
 
-  // The acknowledge and active copies reset to one, so after a fabric reset
-  // no request rises until the core has finished whatever it was doing.
-  tpe_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_sync_ack (
+  // These copies keep sampling through a fabric reset, so STATUS shows the
+  // core's real state in the first cycle after it, and no request rises while
+  // the core still works on a command from before the reset.
+  tpe_sync u_sync_ack (
     .clk(fab_clk),
-    .rst(fab_rst),
+    .rst(1'b0),
     .async_in(core_ack),
     .sync_out(fab_ack)
   );
 
-  tpe_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_sync_active (
+  tpe_sync u_sync_active (
     .clk(fab_clk),
-    .rst(fab_rst),
+    .rst(1'b0),
     .async_in(core_active),
     .sync_out(fab_active)
   );
 
   tpe_sync u_sync_ready (
     .clk(fab_clk),
-    .rst(fab_rst),
+    .rst(1'b0),
     .async_in(core_ready),
     .sync_out(fab_core_ready)
   );
