@@ -1170,9 +1170,19 @@ module tpe_tb;
       logic [31:0] counters[COUNTERS];
       longint release_cycle;
       longint done_cycles;
-      watchdog_cycles = 30000;
-      start_block(1);
-      release_cycle = core_cycle;
+      watchdog_cycles = 40000;
+
+      // traffic first, so the BIST starts on memories that hold contexts and armed timers
+      start_block(0);
+      make_traffic_set(16, 8'hff, 1'b0);
+      start_traffic(20, 3, 30, 2);
+      cycles(600);
+      finish_traffic();
+      assert_core_reset();
+      mbist_mode = 1'b1;
+      cycles(10);
+      release_core_reset(release_cycle);
+      ready_low_until = FOREVER;
       ahb_read_ok(ADDRESS_STATUS, status);
       if (status[0])
         fail("STATUS.core_ready set during memory BIST");
