@@ -14,7 +14,7 @@ MODES := func shift mbist
 CONSTRAINTS := $(wildcard flow/constraints/*.sdc)
 OPENROAD := openroad -no_init -exit
 
-.PHONY: all synth floorplan scan tapcell pdn global_place place report image \
+.PHONY: all synth floorplan scan tapcell pdn global_place place report image congestion \
         check-floorplan check-floorplan-bad flow-fail-cases early flow-ci ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -120,6 +120,13 @@ $(B)/images/placed.png: $(B)/3_2_place.odb flow/scripts/image.tcl
 	$(call run,env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/scripts/image.tcl,image)
 
 image: $(B)/images/placed.png
+
+# global-route probe of the placed design, with its congestion maps
+$(B)/reports/congestion.rpt: $(B)/3_2_place.odb flow/scripts/congestion.tcl flow/scripts/image.py
+	$(call run,env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/scripts/congestion.tcl,congestion)
+
+congestion: $(B)/reports/congestion.rpt
+	@grep -A11 "Final congestion report" $(B)/logs/congestion.log
 
 # Floorplan and scan targets, held on the placed design; the bad case must fail.
 CHECKED_ODB ?= $(B)/3_2_place.odb

@@ -2,7 +2,7 @@
 # Settings come in paragraphs by flow stage: make hashes each stage's own
 # paragraphs, so a change reruns the flow from the first stage that reads it.
 set design tpe_top
-set threads 8
+set threads 6
 
 # platform
 # Flops, tie cells and the clock tree come from the first Vt flavour. The
@@ -48,10 +48,10 @@ set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.9
 
 # floorplan
-# Context bank b sits in column b mod 4 (west to east), in the north row for
-# b < 4. Each bank's lo macro is west of its channel, and every pin edge faces
-# that channel with the read data nearest the middle band. The timer macros
-# stand in two stacks west of the east clusters with their pins to the centre.
+# Context banks 2k and 2k+1 share column k (west to east), bank 2k in the
+# north row. Each bank's lo macro is west of its channel, and every pin edge
+# faces that channel with the read data nearest the middle band. The timer
+# stacks stand at the east edge with their pins to the west.
 set core_utilization 0.53
 set die_aspect 1.6
 # Set from the first synthesis (WB_DEPTH 6, 31,788 um2 of cells and macros) at
@@ -61,6 +61,7 @@ set core_margin 2.16
 set site asap7sc7p5t
 set bank_channel 15.0
 set macro_gap 1.0
+set timer_channel 8.0
 set bank_orient {north {lo MY hi R0} south {lo R180 hi MX}}
 set timer_orient {north R0 south MX}
 set pin_layers_horizontal {M4 M6}
@@ -94,3 +95,5 @@ set place_pad 1
 # routing
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+set probe_iterations 5
+set probe_layers {M2 M4 M6}

@@ -80,7 +80,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set row [expr {[$box yMin] > $middle ? "north" : "south"}]
   if {[regexp {g_bank\\?\[([0-7])\\?\]\.u_sram_(lo|hi)\.} $name -> bank half]} {
-    set planned_row [expr {$bank < 4 ? "north" : "south"}]
+    set planned_row [expr {$bank % 2 ? "south" : "north"}]
     set planned [dict get $bank_orient $planned_row $half]
   } elseif {[regexp {g_macro\\?\[([0-3])\\?\]\.u_sram\.} $name -> macro]} {
     set planned_row [expr {$macro < 2 ? "north" : "south"}]
@@ -93,6 +93,23 @@ foreach inst [$block getInsts] {
     "[$inst getOrient] in the $row row, plan $planned in the $planned_row row"
 }
 verdict [expr {[llength $macros] == 20}] "macro count" "[llength $macros] macros, plan 20"
+
+# each local read mux pair shares one channel column
+set columns [dict create]
+foreach inst $macros {
+  if {[regexp {g_bank\\?\[([0-7])\\?\]\.u_sram_(lo|hi)\.} [$inst getName] -> bank half]} {
+    dict lappend columns [expr {$bank / 2}] [$inst getName] [[$inst getBBox] xMin]
+  }
+}
+foreach pair [lsort [dict keys $columns]] {
+  set spans {}
+  foreach {name x} [dict get $columns $pair] {
+    lappend spans $x
+  }
+  set lefts [lsort -unique -integer $spans]
+  verdict [expr {[llength $spans] == 4 && [llength $lefts] == 2}] "pair column $pair" \
+    "banks [expr {2 * $pair}] and [expr {2 * $pair + 1}] stand at [llength $lefts] macro positions across the rows, plan 2"
+}
 
 # keep-outs: back-to-back macros have a placement blockage over their gap,
 # and channels between facing pin edges are at least bank_channel wide
@@ -124,8 +141,23 @@ foreach inst $macros {
     }
   }
 }
-verdict [expr {$gaps == 8 && $covered == $gaps}] "keep-outs" "$covered of $gaps back-to-back gaps under a placement blockage, plan 8"
+verdict [expr {$gaps == 4 && $covered == $gaps}] "keep-outs" "$covered of $gaps back-to-back gaps under a placement blockage, plan 4"
 verdict [expr {![llength $narrow]}] "channels" "channels narrower than $bank_channel um: [expr {[llength $narrow] ? $narrow : "none"}]"
+foreach inst $macros {
+  if {![regexp {g_macro} [$inst getName]]} continue
+  set box [$inst getBBox]
+  set gap ""
+  foreach other $macros {
+    set far [$other getBBox]
+    if {[$far xMax] > [$box xMin] || [$box yMax] <= [$far yMin] || [$far yMax] <= [$box yMin]} continue
+    set width [microns [expr {[$box xMin] - [$far xMax]}]]
+    if {$gap eq "" || $width < $gap} {
+      set gap $width
+    }
+  }
+  verdict [expr {$gap ne "" && $gap >= $timer_channel - 0.01}] "timer channel [$inst getName]" \
+    "pin channel [expr {$gap eq "" ? "open" : [format "%.2f um" $gap]}], plan $timer_channel um"
+}
 set rows_over_macros 0
 foreach row [$block getRows] {
   set row_box [$row getBBox]

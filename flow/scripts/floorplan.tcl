@@ -41,9 +41,14 @@ initialize_floorplan -site $site \
 source $platform/openRoad/make_tracks.tcl
 
 # macros
-# Columns 0 and 1 form the west clusters, columns 2 and 3 the east ones. The
-# banks of one cluster stand back to back macro_gap apart, and each bank's two
-# macros face each other across its channel.
+# Column k holds the bank pair that meets in local read mux k: bank 2k in the
+# north row and bank 2k+1 in the south row, so both read buses reach that mux
+# at the channel mouth without crossing a macro. Columns 0 and 1 form the west
+# clusters, columns 2 and 3 the east ones. The banks of one cluster stand back
+# to back macro_gap apart, and each bank's two macros face each other across
+# its channel. The timer stacks stand at the east edge, their pins facing the
+# east clusters across timer_channel, so the context buses to the east
+# clusters cross no timer macro.
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
@@ -53,16 +58,16 @@ set bank_width 16.72
 set bank_height 84.0
 set timer_height 42.0
 set cluster_width [expr {4 * $bank_width + 2 * $bank_channel + $macro_gap}]
-set east_cluster_left [expr {$core_right - $cluster_width}]
-set timer_left [expr {$east_cluster_left - $macro_gap - $bank_width}]
+set timer_left [expr {$core_right - $bank_width}]
+set east_cluster_left [expr {$timer_left - $timer_channel - $cluster_width}]
 
 set placed {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]
   if {[regexp {g_bank\\?\[([0-7])\\?\]\.u_sram_(lo|hi)\.} $name -> bank half]} {
-    set column [expr {$bank % 4}]
-    set row [expr {$bank < 4 ? "north" : "south"}]
+    set column [expr {$bank / 2}]
+    set row [expr {$bank % 2 ? "south" : "north"}]
     set x [expr {$column < 2 ? $core_left : $east_cluster_left}]
     set x [expr {$x + ($column % 2) * (2 * $bank_width + $bank_channel + $macro_gap)}]
     if {$half eq "hi"} {

@@ -1,9 +1,11 @@
-# Draws the box list of a placed design into a PNG (klayout -zz -r, with -rd boxes, png, width)
+# Draws a box list (placed cells or a congestion map) into a PNG (klayout -zz -r, with -rd boxes, png, width)
 import pya
 
 palette = ["#e6194b", "#3cb44b", "#4363d8", "#f58231", "#911eb4", "#42d4f4", "#f032e6",
            "#bfef45", "#469990", "#9a6324", "#800000", "#808000", "#000075", "#ffe119"]
-fixed = {"die": "#ffffff", "macro": "#a0a0a0", "blockage": "#000000", "top": "#606060"}
+fixed = {"die": "#ffffff", "macro": "#a0a0a0", "blockage": "#000000", "top": "#606060",
+         "usage50": "#c6dbef", "usage70": "#fdd49e", "usage85": "#fc8d59", "usage100": "#d7301f",
+         "overflow": "#67000d", "outline": "#000000"}
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -22,7 +24,8 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 units = sorted(group for group in layers if group not in fixed)
-order = ["die", "macro", "blockage", "top"] + units
+levels = ["usage50", "usage70", "usage85", "usage100", "overflow"]
+order = ["die", "macro", "blockage", "top"] + units + levels + ["outline"]
 for group in order:
     if group not in layers:
         continue
@@ -31,8 +34,9 @@ for group in order:
     properties.source = "%d/0" % (layout.get_info(layers[group]).layer)
     properties.name = group
     properties.fill_color = int(color[1:], 16)
-    properties.frame_color = 0x000000 if group in ("die", "macro", "blockage") else int(color[1:], 16)
-    properties.dither_pattern = 0
+    properties.frame_color = 0x000000 if group in ("die", "macro", "blockage", "outline") else int(color[1:], 16)
+    # outlines are hollow, so the map under a macro stays visible
+    properties.dither_pattern = 1 if group == "outline" else 0
     view.insert_layer(view.end_layers(), properties)
 
 extent = top.dbbox()

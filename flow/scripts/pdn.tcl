@@ -30,9 +30,14 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macro grid
-# The M5 straps cross every macro's M4 supply pins.
+# Over a macro, M6 is the only free horizontal signal layer, so the macro grid
+# has no M6 straps: its M5 straps cross the macro's M4 supply pins and rise
+# straight to M8. Owning M5 there also takes the core grid's M5 and M6 off the
+# macros and their halo.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 pdngen
 
