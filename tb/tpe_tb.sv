@@ -192,6 +192,18 @@ module tpe_tb;
   longint probe_latency;
   bit probe_armed;
 
+  // ready outputs sampled at the edges after a core_rst_n edge
+  longint pin_cycle;
+  bit pin_watch;
+  bit last_rx_ready;
+  bit last_db_ready;
+  bit last_rx_valid;
+  bit last_db_valid;
+  bit [299:0] rx_ready_seen;
+  bit [299:0] db_ready_seen;
+  bit [299:0] rx_valid_seen;
+  bit [299:0] db_valid_seen;
+
   // AHB-Lite master
   typedef struct packed {
     logic select;
@@ -475,6 +487,17 @@ module tpe_tb;
 
     core_cycle++;
     board.now = core_cycle;
+
+    if (pin_watch && core_cycle - pin_cycle < 300) begin
+      rx_ready_seen[core_cycle - pin_cycle] = rx_ready;
+      db_ready_seen[core_cycle - pin_cycle] = db_ready;
+      rx_valid_seen[core_cycle - pin_cycle] = rx_valid;
+      db_valid_seen[core_cycle - pin_cycle] = db_valid;
+    end
+    last_rx_ready = rx_ready;
+    last_db_ready = db_ready;
+    last_rx_valid = rx_valid;
+    last_db_valid = db_valid;
 
     rx_taken = rx_valid && rx_ready;
     db_taken = db_valid && db_ready;
@@ -916,6 +939,11 @@ module tpe_tb;
           fail("rx_ready and db_ready never rose after reset");
       end
       note($sformatf("ports ready %0d cycles after core_rst_n rose", core_cycle - release_cycle));
+      if (pin_watch && pin_cycle == release_cycle) begin
+        repeat (2) @(posedge core_clk);
+        check_reset_exit(rx_ready_seen, "rx");
+        check_reset_exit(db_ready_seen, "db");
+      end
 
       // it reaches the fabric side through a synchronizer
       guard = 0;
@@ -947,13 +975,60 @@ module tpe_tb;
         wait_core_ready(release_cycle);
     endtask
 
+    // Index i of the sampled ready bits is the edge i after the pin moved,
+    // and holds the value of the cycle that ends there.
+    function automatic void watch_pin();
+      pin_cycle = core_cycle;
+      pin_watch = 1;
+      rx_ready_seen = '0;
+      db_ready_seen = '0;
+      rx_valid_seen = '0;
+      db_valid_seen = '0;
+      rx_ready_seen[0] = last_rx_ready;
+      db_ready_seen[0] = last_db_ready;
+      rx_valid_seen[0] = last_rx_valid;
+      db_valid_seen[0] = last_db_valid;
+    endfunction
+
+    // The core logic enters reset on the second or third edge after the pin
+    // falls, so a ready that was high stays high through the first edge, and
+    // both are low from the fourth on.
+    function automatic void check_reset_entry(input bit [299:0] ready_seen, input bit [299:0] valid_seen,
+                                              input string port);
+      if (ready_seen[0] && valid_seen[2:0] == 3'b000 && ready_seen[2:1] != 2'b11)
+        fail($sformatf("idle %s_ready fell before the second edge after core_rst_n fell", port));
+      for (int i = 4; i < 8; i++)
+        if (ready_seen[i])
+          fail($sformatf("%s_ready high %0d edges after core_rst_n fell", port, i));
+    endfunction
+
+    // The core leaves reset on the second or third edge after the pin rises,
+    // and initialization takes 256 cycles after that.
+    function automatic void check_reset_exit(input bit [299:0] ready_seen, input string port);
+      int rise;
+      rise = -1;
+      for (int i = 1; i < 300 && rise < 0; i++)
+        if (ready_seen[i])
+          rise = i - 1;
+      if (rise < 0)
+        fail($sformatf("%s_ready not high 300 edges after core_rst_n rose", port));
+      else if (rise < 2 + 256 || rise > 3 + 256 + 4)
+        fail($sformatf("%s_ready rose at edge %0d after core_rst_n rose, expected %0d to %0d", port, rise, 2 + 256,
+                       3 + 256 + 4));
+    endfunction
+
     // Core reset alone. Returns after the core logic is in reset.
     task assert_core_reset();
       longint assert_cycle;
       @(posedge core_clk);
       #0.37 core_rst_n = 1'b0;
       assert_cycle = core_cycle;
+      watch_pin();
       repeat (4) @(posedge core_clk);
+      outputs_low = 1;
+      @(posedge core_clk);
+      check_reset_entry(rx_ready_seen, rx_valid_seen, "rx");
+      check_reset_entry(db_ready_seen, db_valid_seen, "db");
       ready_low_until = FOREVER;
       outputs_low = 1;
       board.clear();
@@ -968,6 +1043,7 @@ module tpe_tb;
       #0.21 core_rst_n = 1'b1;
       release_cycle = core_cycle;
       ready_low_until = release_cycle + 257;
+      watch_pin();
       fork
         begin
           repeat (3) @(posedge core_clk);
@@ -1405,6 +1481,92 @@ module tpe_tb;
       query_qp(command_qp);
       finish_traffic();
       check_counters(counters);
+      timers_across_reset();
+    endtask
+
+    // After a core reset no timeout from before it may reach an event. The
+    // QPs that timed out before the reset are armed again with the same
+    // generation, so a stale TIMEOUT would be taken as theirs, and the QP
+    // armed last must still see its timeout in the window.
+    task timers_across_reset();
+      logic [31:0] counters[COUNTERS];
+      logic [31:0] issued;
+      longint release_cycle;
+      longint sent;
+      longint retx;
+      int expired[$];
+      int late;
+      int qp;
+      int guard;
+      ctx_t c;
+      log_responses = 1;
+
+      // QPs that fail at their first timeout, until timeout_events is 1 modulo 4
+      read_counter(CNT_TIMEOUT_EVENTS, issued);
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 12 && (expired.size() < 5 || issued % 4 != 1); i++) begin
+        qp = 8 * (100 + 3 * i) + (i % 8);
+        setup_qp(qp, make_context(QPS_RTS, 16'd64, 8'd50, 4'd1, 3'd0, 16'd3), 1'b1);
+        offer_db(post_word(qp, 16'd1), 0);
+        expired.push_back(qp);
+        if (expired.size() >= 5) begin
+          foreach (expired[j]) begin
+            guard = 0;
+            while (first_cq(expired[j], CQ_ERROR, ST_RETRY_EXCEEDED) < 0) begin
+              @(posedge core_clk);
+              guard++;
+              if (guard > 5000)
+                fail($sformatf("QP %0d never timed out", expired[j]));
+            end
+          end
+          foreach (expired[j])
+            query_qp(expired[j]);
+          finish_traffic();
+          read_counter(CNT_TIMEOUT_EVENTS, issued);
+        end
+      end
+      note($sformatf("%0d TIMEOUT events before the core reset", issued));
+
+      // reset with doorbells offered and the receive port idle
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 8; i++)
+        db_queue.push_back(post_word(8 * (200 + i) + i, 16'd1));
+      cycles(3);
+      assert_core_reset();
+      if (db_queue.size() > 1)
+        db_queue = db_queue[0:0];
+      if (!db_valid)
+        db_queue.delete();
+      cycles(12);
+      release_core_reset(release_cycle);
+      wait_core_ready(release_cycle);
+
+      // the same generations again, with timers that do not run out
+      foreach (expired[i]) begin
+        setup_qp(expired[i], make_context(QPS_RTS, 16'd64, 8'd50, 4'd1, 3'd0, 16'hffff), 1'b1);
+        offer_db(post_word(expired[i], 16'd1), 0);
+      end
+      late = 8 * 150 + 5;
+      setup_qp(late, make_context(QPS_RTS, 16'd64, 8'd50, 4'd1, 3'd1, 16'd5), 1'b1);
+      offer_db(post_word(late, 16'd1), 0);
+      guard = 0;
+      while (first_cq(late, CQ_ERROR, ST_RETRY_EXCEEDED) < release_cycle) begin
+        @(posedge core_clk);
+        guard++;
+        if (guard > 8000)
+          fail($sformatf("QP %0d never reached RETRY_EXCEEDED after the core reset", late));
+      end
+      sent = first_pb(late, PB_SEND, release_cycle);
+      retx = first_pb(late, PB_RETX, release_cycle);
+      check_expiry(late, 5, sent, retx, "retransmission after the core reset");
+      check_expiry(late, 5, retx, first_cq(late, CQ_ERROR, ST_RETRY_EXCEEDED), "RETRY_EXCEEDED after the core reset");
+      foreach (expired[i])
+        query_qp(expired[i]);
+      query_qp(late);
+      finish_traffic();
+      check_counters(counters);
+      if (counters[CNT_RETRY_EXCEEDED] != 1)
+        fail($sformatf("retry_exceeded %0d after the core reset, 1 expected", counters[CNT_RETRY_EXCEEDED]));
     endtask
 
     // fabric reset alone
@@ -1790,6 +1952,94 @@ module tpe_tb;
       check_counters(counters);
     endtask
 
+    // One expiry of a timer with timeout ticks, between two responses that
+    // left 7 cycles after their events issued.
+    function automatic void check_expiry(input int qp, input int timeout, input longint armed, input longint expired,
+                                         input string what);
+      if (armed < 0 || expired < 0)
+        fail($sformatf("QP %0d: no %s", qp, what));
+      else if (expired - armed < TICK_CYCLES * timeout - 8
+               || expired - armed > TICK_CYCLES * (timeout + 1) + SWEEP_CYCLES + 8)
+        fail($sformatf("QP %0d: %s %0d cycles after the timer was armed, expected %0d to %0d", qp, what,
+                       expired - armed, TICK_CYCLES * timeout, TICK_CYCLES * (timeout + 1) + SWEEP_CYCLES));
+    endfunction
+
+    // Arms flow into one timer macro as fast as it takes them, from POSTs on
+    // QPs of other rows whose sends are acknowledged a round later, while
+    // the timers of four more QPs of the macro run out again and again.
+    task sweep_stress(input int macro, input int cycles_long);
+      int victims[4];
+      int group[2][12];
+      logic [23:0] next_psn[2][12];
+      logic [23:0] sent_psn[2][12];
+      longint start;
+      longint stop;
+      longint previous;
+      longint retx;
+      int side;
+      int rounds;
+      int guard;
+      int qp;
+      ctx_t c;
+
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 4; i++) begin
+        victims[i] = 8 * (80 + 50 * i) + 2 * macro + (i % 2);
+        setup_qp(victims[i], make_context(QPS_RTS, 16'd64, 8'd50, 4'd1, 3'd2, 16'd4), 1'b1);
+      end
+      /*verilator unroll_disable*/
+      for (int g = 0; g < 2; g++)
+        for (int j = 0; j < 12; j++) begin
+          qp = 8 * (30 + 12 * g + j) + 2 * macro + (j % 2);
+          c = make_context(QPS_RTS, 16'd1024, 8'd200, 4'd1, 3'd3, 16'hffff);
+          setup_qp(qp, c, 1'b0);
+          group[g][j] = qp;
+          next_psn[g][j] = c.sq_psn;
+        end
+
+      start = core_cycle;
+      foreach (victims[i])
+        db_queue.push_back(post_word(victims[i], 16'd1));
+      stop = core_cycle + cycles_long;
+      side = 0;
+      rounds = 0;
+      while (core_cycle < stop) begin
+        for (int j = 0; j < 12; j++) begin
+          db_queue.push_back(post_word(group[side][j], 16'd1));
+          sent_psn[side][j] = next_psn[side][j];
+          next_psn[side][j] = next_psn[side][j] + 24'd1;
+          if (rounds > 0)
+            rx_queue.push_back(ack_word(group[1 - side][j], sent_psn[1 - side][j], 8'd200));
+        end
+        side = 1 - side;
+        rounds++;
+        while (db_queue.size() > 3)
+          @(posedge core_clk);
+      end
+      wait_ports_idle();
+      note($sformatf("timer macro %0d: %0d arming rounds of 12 in %0d cycles", macro, rounds, core_cycle - start));
+
+      // every victim fails after two retransmissions, each in its window
+      guard = 0;
+      foreach (victims[i])
+        while (first_cq(victims[i], CQ_ERROR, ST_RETRY_EXCEEDED) < 0) begin
+          @(posedge core_clk);
+          guard++;
+          if (guard > 20000)
+            fail($sformatf("QP %0d never reached RETRY_EXCEEDED", victims[i]));
+        end
+      foreach (victims[i]) begin
+        previous = first_pb(victims[i], PB_SEND, start);
+        retx = first_pb(victims[i], PB_RETX, start);
+        check_expiry(victims[i], 4, previous, retx, "first retransmission");
+        previous = retx;
+        retx = first_pb(victims[i], PB_RETX, previous + 1);
+        check_expiry(victims[i], 4, previous, retx, "second retransmission");
+        check_expiry(victims[i], 4, retx, first_cq(victims[i], CQ_ERROR, ST_RETRY_EXCEEDED), "RETRY_EXCEEDED");
+        query_qp(victims[i]);
+      end
+    endtask
+
     // timeouts with and without progress, exhaustion, re-setup of armed timers
     task test_timeout();
       logic [31:0] counters[COUNTERS];
@@ -1957,6 +2207,15 @@ module tpe_tb;
       if (counters[CNT_RETRY_EXCEEDED] != 4)
         fail($sformatf("retry_exceeded %0d, 4 expected", counters[CNT_RETRY_EXCEEDED]));
       note($sformatf("%0d TIMEOUT events issued, %0d dropped", counters[CNT_TIMEOUT_EVENTS], counters[CNT_DROPPED]));
+
+      // the sweep of a timer macro under a continuous stream of arms
+      /*verilator unroll_disable*/
+      for (int macro = 0; macro < 4; macro++)
+        sweep_stress(macro, 3000);
+      finish_traffic();
+      check_counters(counters);
+      if (counters[CNT_RETRY_EXCEEDED] != 4 + 16)
+        fail($sformatf("retry_exceeded %0d, %0d expected", counters[CNT_RETRY_EXCEEDED], 4 + 16));
     endtask
 
     task test_hazards();
@@ -2170,6 +2429,12 @@ module tpe_tb;
       setup_context[q] = '0;
     end
     log_responses = 0;
+    pin_watch = 0;
+    pin_cycle = 0;
+    last_rx_ready = 0;
+    last_db_ready = 0;
+    last_rx_valid = 0;
+    last_db_valid = 0;
     probe_pending = 0;
     probe_armed = 0;
     probe_qp = -1;
