@@ -15,7 +15,7 @@ CONSTRAINTS := $(wildcard flow/constraints/*.sdc)
 OPENROAD := openroad -no_init -exit
 
 .PHONY: all synth floorplan scan tapcell pdn global_place place report image congestion \
-        check-floorplan check-floorplan-bad flow-fail-cases early flow-ci ci clean-flow FORCE
+        check-floorplan check-floorplan-bad flow-fail-cases early flow-ci ci clean-flow FORCE checks-ci model signoff
 .DELETE_ON_ERROR:
 
 all: place report image
@@ -168,11 +168,29 @@ flow-ci:
 	$(MAKE) global_place
 	$(MAKE) check-floorplan check-floorplan-bad flow-fail-cases early CHECKED_ODB=$(B)/3_1_global_place.odb
 
+# own checks on the placed database, and each check on its bad input
+checks-ci:
+	$(MAKE) check-own-bad
+	$(MAKE) check-four-state check-read-path check-vt NETLIST=$(B)/3_1_global_place.odb
+
 ci:
-	signoff run signoff/tpe.toml --only lock,design,bench --out $(B)/signoff_ci
+	signoff run signoff/tpe.toml --only lock,design,bench,mutants --out $(B)/signoff_ci
 	$(MAKE) flow-ci
+	$(MAKE) checks-ci
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+# the whole flow to GDS, then sign-off and the own checks on the final netlist
+signoff: final
+	$(MAKE) check-scan check-read-path check-vt check-four-state NETLIST=$(B)/6_final.odb
+	signoff run signoff/tpe.toml --out build/signoff/tpe
 
 clean-flow:
 	rm -rf $(B)
+
+include flow/backend.mk
+include checks/checks.mk
 
 FORCE:
