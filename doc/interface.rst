@@ -371,11 +371,12 @@ Resets
 ------
 
 ``core_rst_n`` is synchronized to ``core_clk`` on both edges, so the core logic
-enters and leaves reset on a clock edge, two or three cycles after the pin
-moves. From then on ``rx_ready`` and ``db_ready`` are low, ``pb_valid``,
-``cq_valid`` and ``mbist_done`` are low, and every queued event, response and
-command is lost. Transfers taken in the two cycles before the core logic
-entered reset are lost too. After reset ends, every context and timer is
+enters reset on a clock edge three or four cycles after the pin falls, and
+leaves it two or three cycles after the pin rises. On the edge at which it
+enters reset, ``rx_ready``, ``db_ready``, ``pb_valid``, ``cq_valid`` and
+``mbist_done`` fall, each from its own register, and every queued event,
+response and command is lost. Transfers taken in the cycles between the pin
+falling and the core logic entering reset are lost too. After reset ends, every context and timer is
 cleared in 256 cycles (initialization), and only then do ``rx_ready``,
 ``db_ready`` and STATUS.core_ready rise. A core reset never disturbs the fabric
 registers. A command that was running is executed again after initialization
@@ -393,7 +394,8 @@ finished a command that was in flight, whose result is not delivered, so a
 command can be written in the first cycle after the reset when none was. A fabric reset never disturbs traffic on the core ports, and a command
 that was in flight still runs to its end.
 
-With ``test_mode`` high, both resets come straight from their pins.
+With ``test_mode`` high, both resets come straight from their pins, and the
+port registers above fall on the first clock edge after the pin.
 
 Memory BIST
 -----------

@@ -50,10 +50,10 @@ module tpe_ctx_bank (
   output logic [10:0] wr_qp,
   output logic [255:0] wr_data,
 
-  // write-buffer decisions for this cycle
-  input  logic wr_direct,
-  input  logic drain_valid,
-  input  logic [10:0] drain_qp,
+  // write-buffer decisions for this cycle, the bank ones from flops
+  input  logic [7:0] direct_bank,
+  input  logic [7:0] drain_bank,
+  input  logic [7:0] drain_row,
   input  logic [255:0] drain_data
 );
 
@@ -63,37 +63,36 @@ module tpe_ctx_bank (
   assign read_enable = r_valid & ~r_hit;
 
   // banks
+  // A direct write to the bank that R reads parks instead, so the read
+  // overrides direct_bank here. The write data can follow direct_bank alone,
+  // because the macro ignores it on a read.
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     logic read_here;
-    logic direct_here;
-    logic drain_here;
     logic chip_enable;
     logic write_enable;
     logic [7:0] address;
     logic [255:0] write_data;
 
     assign read_here = read_enable & (r_qp[2:0] == 3'(bank));
-    assign direct_here = wr_direct & (wr_qp[2:0] == 3'(bank));
-    assign drain_here = drain_valid & (drain_qp[2:0] == 3'(bank));
 
-    assign chip_enable = init_active | read_here | direct_here | drain_here;
-    assign write_enable = init_active | direct_here | drain_here;
+    assign chip_enable = init_active | read_here | direct_bank[bank] | drain_bank[bank];
+    assign write_enable = init_active | (direct_bank[bank] & ~read_here) | drain_bank[bank];
 
     always_comb begin
       if (init_active) begin
         address = init_row;
       end else if (read_here) begin
         address = r_qp[10:3];
-      end else if (direct_here) begin
+      end else if (direct_bank[bank]) begin
         address = wr_qp[10:3];
       end else begin
-        address = drain_qp[10:3];
+        address = drain_row;
       end
     end
 
     // The drain bus is zero when nothing drains, which is also the
     // initialization pattern, so the write data needs no third input.
-    assign write_data = direct_here ? wr_data : drain_data;
+    assign write_data = direct_bank[bank] ? wr_data : drain_data;
 
     tpe_sram_256x128 u_sram_lo (
       .clk(clk),
@@ -145,6 +144,10 @@ module tpe_ctx_bank (
   end
 
   // bank select: local pair mux, then the pair
+  // The pair mux is kept as its own gates so that placement can put it at its
+  // column's channel mouth. Left to synthesis, it merges into the final select
+  // and pulls read data across the neighbouring columns.
+  (* keep *)
   logic [3:0][255:0] pair_data;
   logic [255:0] bank_select_data;
   logic [255:0] read_next;

@@ -7,6 +7,7 @@
 module tpe_mbist (
   input  logic clk,
   input  logic rst,
+  input  logic port_rst,
   input  logic mbist_mode,
   output logic active,
 
@@ -187,7 +188,6 @@ module tpe_mbist (
     if (rst) begin
       fail <= 1'b0;
       drain <= '0;
-      done <= 1'b0;
     end else begin
       if (|mismatch) begin
         fail <= 1'b1;
@@ -195,9 +195,15 @@ module tpe_mbist (
       if (sequence_done & (drain != 3'd5)) begin
         drain <= drain + 3'd1;
       end
-      if (drain == 3'd5) begin
-        done <= 1'b1;
-      end
+    end
+  end
+
+  // done drives a port, so it falls with the early port reset
+  always_ff @(posedge clk) begin
+    if (rst | port_rst) begin
+      done <= 1'b0;
+    end else if (drain == 3'd5) begin
+      done <= 1'b1;
     end
   end
 

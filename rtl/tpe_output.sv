@@ -5,6 +5,7 @@ module tpe_output
 (
   input  logic clk,
   input  logic rst,
+  input  logic port_rst,
   input  logic scan_en,
 
   // stage W
@@ -99,6 +100,7 @@ module tpe_output
   ) u_pb_queue (
     .clk(clk),
     .rst(rst),
+    .port_rst(port_rst),
     .scan_en(scan_en),
     .push(pb_push),
     .push_data(pb_word),
@@ -114,6 +116,7 @@ module tpe_output
   ) u_cq_queue (
     .clk(clk),
     .rst(rst),
+    .port_rst(port_rst),
     .scan_en(scan_en),
     .push(cq_push),
     .push_data(cq_word),

@@ -7,6 +7,7 @@ module tpe_output_queue #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic port_rst,
   input  logic scan_en,
 
   input  logic push,
@@ -33,8 +34,9 @@ module tpe_output_queue #(
   logic port_load;
   logic port_full;
 
-  // the port goes quiet in the first cycle of reset, not one cycle later
-  assign port_valid = port_full & ~rst;
+  // The port register resets from the early port reset, so valid falls on
+  // the edge at which the logic enters reset and still comes from a flop.
+  assign port_valid = port_full;
   assign pop = port_valid & port_ready;
   assign port_free = ~port_full | port_ready;
   assign fifo_empty = (fifo_count == '0);
@@ -93,7 +95,7 @@ module tpe_output_queue #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | port_rst) begin
       port_full <= 1'b0;
     end else if (port_free) begin
       port_full <= port_load;

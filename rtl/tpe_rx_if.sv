@@ -5,6 +5,7 @@ module tpe_rx_if
 (
   input  logic clk,
   input  logic rst,
+  input  logic port_rst,
   input  logic scan_en,
   input  logic enable,
 
@@ -25,6 +26,7 @@ module tpe_rx_if
   ) u_buffer (
     .clk(clk),
     .rst(rst),
+    .port_rst(port_rst),
     .scan_en(scan_en),
     .enable(enable),
     .in_valid(rx_valid),

@@ -52,21 +52,30 @@ module tpe_top #(
   import tpe_core_pkg::*;
 
   // resets
+  // The core's port registers enter reset one cycle ahead of its logic, so
+  // ready and valid fall on the edge at which the logic enters reset. The
+  // fabric ports need no early reset.
   logic core_rst;
+  logic core_port_rst;
   logic fab_rst;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic fab_port_rst;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   tpe_reset_sync u_core_reset_sync (
     .clk(core_clk),
     .rst_n_pin(core_rst_n),
     .test_mode(test_mode),
-    .rst(core_rst)
+    .rst(core_rst),
+    .port_rst(core_port_rst)
   );
 
   tpe_reset_sync u_fab_reset_sync (
     .clk(fab_clk),
     .rst_n_pin(fab_rst_n),
     .test_mode(test_mode),
-    .rst(fab_rst)
+    .rst(fab_rst),
+    .port_rst(fab_port_rst)
   );
 
   // initialization and memory BIST
@@ -94,7 +103,6 @@ module tpe_top #(
   logic bist_ctx_read_valid;
   logic [2:0] bist_ctx_read_bank;
   logic [255:0] bist_ctx_read_data;
-  logic bist_done;
   logic bist_timer_chip_enable;
   logic bist_timer_write_enable;
   logic [255:0] bist_timer_read_data;
@@ -102,6 +110,7 @@ module tpe_top #(
   tpe_mbist u_mbist (
     .clk(core_clk),
     .rst(core_rst),
+    .port_rst(core_port_rst),
     .mbist_mode(mbist_mode),
     .active(bist_active),
     .address(bist_address),
@@ -114,12 +123,9 @@ module tpe_top #(
     .timer_chip_enable(bist_timer_chip_enable),
     .timer_write_enable(bist_timer_write_enable),
     .timer_read_data(bist_timer_read_data),
-    .done(bist_done),
+    .done(mbist_done),
     .fail(mbist_fail)
   );
-
-  // done falls in the first cycle of a core reset, like the ready outputs
-  assign mbist_done = bist_done & ~core_rst;
 
   // event ports
   logic rx_head_valid;
@@ -134,6 +140,7 @@ module tpe_top #(
   tpe_rx_if u_rx_if (
     .clk(core_clk),
     .rst(core_rst),
+    .port_rst(core_port_rst),
     .scan_en(scan_en),
     .enable(core_ready),
     .rx_valid(rx_valid),
@@ -148,6 +155,7 @@ module tpe_top #(
   tpe_db_if u_db_if (
     .clk(core_clk),
     .rst(core_rst),
+    .port_rst(core_port_rst),
     .scan_en(scan_en),
     .enable(core_ready),
     .db_valid(db_valid),
@@ -318,9 +326,9 @@ module tpe_top #(
   logic wr_valid;
   logic [10:0] wr_qp;
   logic [255:0] wr_data;
-  logic wr_direct;
-  logic drain_valid;
-  logic [10:0] drain_qp;
+  logic [7:0] direct_bank;
+  logic [7:0] drain_bank;
+  logic [7:0] drain_row;
   logic [255:0] drain_data;
   logic [255:0] wb_select_data;
 
@@ -449,9 +457,9 @@ module tpe_top #(
     .wr_valid(wr_valid),
     .wr_qp(wr_qp),
     .wr_data(wr_data),
-    .wr_direct(wr_direct),
-    .drain_valid(drain_valid),
-    .drain_qp(drain_qp),
+    .direct_bank(direct_bank),
+    .drain_bank(drain_bank),
+    .drain_row(drain_row),
     .drain_data(drain_data)
   );
 
@@ -464,9 +472,14 @@ module tpe_top #(
     .wr_valid(wr_valid),
     .wr_qp(wr_qp),
     .wr_data(wr_data),
-    .rd_valid(r_valid & ~r_hit),
+    .next_load(w_valid & w_last),
+    .next_keep(w_keep),
+    .next_qp(w_event.qp),
+    .next_read_bank(issue_qp[2:0]),
+    .rd_valid(r_valid),
+    .rd_hit(r_hit),
+    .rd_index(r_index),
     .rd_qp(r_event.qp),
-    .lock((r_valid & r_hit ? r_index : '0) | (d_valid & d_hit ? d_index : '0)),
     .entry_valid(wb_valid),
     .entry_qp(wb_qp),
     .draining(wb_draining),
@@ -474,9 +487,9 @@ module tpe_top #(
     .alloc(wb_alloc),
     .spare(wb_spare),
     .park(wb_park),
-    .wr_direct(wr_direct),
-    .drain_valid(drain_valid),
-    .drain_qp(drain_qp),
+    .direct_bank(direct_bank),
+    .drain_bank(drain_bank),
+    .drain_row(drain_row),
     .drain_data(drain_data),
     .select_index(d_valid & d_hit ? d_index : '0),
     .select_data(wb_select_data)
@@ -515,6 +528,7 @@ module tpe_top #(
   tpe_output u_output (
     .clk(core_clk),
     .rst(core_rst),
+    .port_rst(core_port_rst),
     .scan_en(scan_en),
     .w_valid(w_valid),
     .w_event(w_event),

@@ -115,7 +115,6 @@ module tpe_update
   // C to U registers
   event_t u_event;
   logic u_last;
-  logic u_bypass;
   work_t u_work;
   logic u_ecc_bad;
   logic u_ecc_corrected;
@@ -137,7 +136,6 @@ module tpe_update
 
   always_ff @(posedge c_clk) begin
     u_event <= c_event;
-    u_bypass <= (c_distance == 3'd1);
     u_work <= c_work;
     u_ecc_bad <= from_memory & uncorrectable;
     u_ecc_corrected <= from_memory & ~uncorrectable & (corrected_lo | corrected_hi);
@@ -165,10 +163,33 @@ module tpe_update
   // stage U
 
   // distance one comes from our own last result
+  // The select flop is copied, one copy per 32 or so bits of the mux, to
+  // keep the 226-bit fanout off the update loop. The keep attribute stops
+  // synthesis from merging the copies back into one flop.
+  localparam int WORK_W = $bits(work_t);
+  localparam int BYPASS_COPIES = 7;
+
+  logic [BYPASS_COPIES-1:0] u_bypass;
+  logic [WORK_W-1:0] current_bits;
   work_t current;
   ctx_t old;
 
-  assign current = u_bypass ? w_work : u_work;
+  for (genvar copy = 0; copy < BYPASS_COPIES; copy++) begin : g_bypass
+    logic select_q;
+
+    (* keep *)
+    always_ff @(posedge c_clk) begin
+      select_q <= (c_distance == 3'd1);
+    end
+
+    assign u_bypass[copy] = select_q;
+  end
+
+  for (genvar index = 0; index < WORK_W; index++) begin : g_current
+    assign current_bits[index] = u_bypass[index * BYPASS_COPIES / WORK_W] ? w_work[index] : u_work[index];
+  end
+
+  assign current = work_t'(current_bits);
   assign old = current.ctx;
 
   // comparisons and sums on the selected context
