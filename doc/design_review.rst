@@ -12,8 +12,12 @@ below is part of "Holbaek-TPE specification". Later work that changes the
 architecture gets the same review.
 
 The covering tests are runs of the top-level testbench, named as in its
-``+test=`` argument, and run records under runs/. A finding counts as covered
-only once its run passes, and the results are in the run table.
+``+test=`` argument (workload, latency, mbist, bank_skew, backpressure,
+core_reset, fab_reset, ahb, ecc, timeout, hazards, random), the pipeline model
+of "Protocol models", and run records under runs/. A finding counts as covered
+only once its run passes. R1 to R6, R8 and C1 to C6 are covered by bench runs
+that pass on the RTL. R7 and R9 are not covered yet, because the layout does
+not meet them.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +35,7 @@ only once its run passes, and the results are in the run table.
        (667 per 1,000 cycles).
      - serious
      - 8 entries per queue, sized from the 6-cycle loop like the output queues.
-     - workload (requester mix of doorbells and ACKs, at least 1,000 events per
-       1,000 cycles)
+     - workload (mix of doorbells and ACKs, 1,000 events per 1,000 cycles)
    * - R2
      - Back-to-back ACKs on one QP re-arm one timer row every cycle. Each is a
        read-modify-write of a ``fakeram_256x64`` without a write mask, and the
@@ -43,7 +46,8 @@ only once its run passes, and the results are in the run table.
        arm, on timeout processing and on SETUP. Only the last event of a run
        sends a command. Each sequencer merges commands to its held row, and
        the sweep runs per macro.
-     - workload (back-to-back ACK and doorbell runs on one QP), timeout
+     - workload (back-to-back ACK and doorbell runs on one QP), timeout (no
+       retransmission while ACKs advance)
    * - R3
      - QP 8 and QP 16 share bank 0. O (QP 8) writes in the cycle in which F
        (QP 16) reads, and parks at the end of it. E (QP 8, distance 6) is in A
@@ -55,8 +59,9 @@ only once its run passes, and the results are in the run table.
      - The A-stage search also compares the write that the write register
        presents in the same cycle. The matched index travels to D, and a
        matched entry is not drained until its read has passed D.
-     - hazards (two QPs of one bank at every distance from 1 to 8, with a third
-       QP colliding), pipeline model
+     - hazards (pairs of events on one QP at distances 1 to 8, with a third QP
+       in bank 0 colliding), bank_skew, pipeline model (variants without the
+       write-register search and without the entry lock)
    * - R4
      - An ACK (gen g to g+1) is followed at distance 1 by a stale timeout
        (gen g). The ACK does not write because a younger event is in flight,
@@ -66,8 +71,8 @@ only once its run passes, and the results are in the run table.
      - serious
      - The write enable depends only on the elimination flag. The last event
        of a run always writes the context it holds.
-     - hazards (a normal event followed at distances 1 to 5 by a dropped
-       event, then an event on the QP at distance 7 or more), pipeline model
+     - hazards (a normal event, then a dropped one at distance 1 to 4, then an
+       event on the QP 7, 8 or 10 behind)
    * - R5
      - Command C1 is in the core when a fabric reset pulses. The first access
        after reset writes C2 and raises the request again. The core finishes
@@ -77,7 +82,8 @@ only once its run passes, and the results are in the run table.
      - serious
      - The core copies a command when the request rises, and records a fall
        of the request while it works, completing that command without an
-       acknowledge. The fabric's acknowledge copy resets to busy.
+       acknowledge. The fabric's copies of the acknowledge and the core's
+       active flag have no reset, so no request rises while the core works.
        ``ahb_hreadyout`` stays high in reset and selected transfers get ERROR.
      - fab_reset (reset with a command in flight, then a command in the first
        cycle after reset), core_reset (the same on the core side)
@@ -90,7 +96,8 @@ only once its run passes, and the results are in the run table.
      - Initialization is part of reset. The ready outputs and
        STATUS.core_ready rise only when it ends.
      - core_reset (an event offered in the first cycle after reset ends, taken
-       only after initialization and answered within 8 cycles), latency
+       only after initialization and answered within 8 cycles), and the check
+       of the ready outputs after every reset in all runs
    * - R7
      - A bank's channel faces 534 signal pins. A 10 um channel has about 330
        free M5 and M7 tracks, so its mouth would run at about 160% with the
@@ -98,26 +105,30 @@ only once its run passes, and the results are in the run table.
        get no tap cells.
      - serious
      - Channels of 15 um. Read data also runs on M5 and M7 over the bank's own
-       macros, and the write bus arrives over the cluster on M6. Confirmed at
-       global route.
-     - placement and global-route run records under runs/ (congestion map and
-       overflow)
+       macros, and the write bus arrives over the macros on M6. Both banks of
+       each local read mux stand in one column, the pair mux is kept as its
+       own gates, the macros carry no M6 straps, and the timer stacks stand
+       at the east edge.
+     - not yet. "Global-route congestion: bank pairs in one column, timer
+       stacks at the east edge" brings the overflow from 5,031 to 666
+       gcells, and to 48 with the pair mux kept, but not to zero.
    * - R8
      - Writing every bank at once costs a cycle without a read per row in each
        read-then-write element, so March C- takes 45N (11,520 cycles), only 4%
        inside the bound of 12,000.
      - minor
-     - Bank k is written in the cycle that reads bank k+1, giving
-       41N = 10,496 cycles.
-     - mbist (``mbist_cycles``, on RTL and on the routed netlist)
+     - Banks 0 to 6 are written in the cycle that reads the next bank, and
+       bank 7 in the cycle that reads it, giving 41N = 10,496 cycles.
+     - mbist (10,505 cycles on the RTL). The routed netlist has not been run.
    * - R9
      - At FF a scan flop and a collar mux give about 43 ps against 58 ps of
        macro hold plus uncertainty when macros and flops share the clock
        arrival, on all 2,504 macro inputs.
      - minor
      - The macros are clocked about 50 ps ahead of the flops.
-     - sign-off hold at the fast corner in every mode, and the hold-buffer count
-       in the clock-tree run record under runs/
+     - not yet. The first clock tree puts the macros 24 to 150 ps ahead of
+       the flops instead of 50. The covering check is sign-off hold at the
+       fast corner in every mode.
    * - C1
      - Event 0 on QP X is in W while event 5 on X is in A. Its write reaches
        the bank one cycle later, meets event 5's read and parks. A compared
@@ -127,7 +138,8 @@ only once its run passes, and the results are in the run table.
      - The hazard tags cover W too (distances 1 to 5). C takes distances 2 to 5
        from the four-deep history of U's output, and a match in W cancels that
        event's write-back in the same cycle.
-     - hazards, pipeline model
+     - hazards (distance 5 on both ports), pipeline model (the variant
+       without the W tag)
    * - C2
      - A QP's timer is armed with gen g and a timeout for it waits in the
        timeout queue. Software runs QUERY and then SETUP with the context it
@@ -136,7 +148,8 @@ only once its run passes, and the results are in the run table.
        newly set-up QP, and the old timer entry stays armed.
      - serious
      - SETUP sets gen to the old value plus one and disarms the timer.
-     - timeout, ahb
+     - timeout (SETUP again on QPs whose timers are armed), and the check of
+       every SETUP result in all runs
    * - C3
      - The resets were to assert asynchronously, but every flop has a
        synchronous reset. An assertion that lands mid-cycle reaches some flops
@@ -145,8 +158,11 @@ only once its run passes, and the results are in the run table.
        it as high.
      - serious
      - Both resets are synchronized on assertion and release through two plain
-       flops. Only that output resets logic and forces the ready outputs low.
-     - core_reset, fab_reset (each reset alone in mid-traffic)
+       flops. Two delay flops start the logic reset one edge after the port
+       reset, so ready and valid fall from their own registers on the edge at
+       which the logic enters reset.
+     - core_reset, fab_reset (each reset alone in mid-traffic, with the ready
+       levels checked at each edge after the pin moves)
    * - C4
      - An expired entry can send further timeouts until the first is
        processed, all with the same gen. The first re-arms the timer without
@@ -155,7 +171,8 @@ only once its run passes, and the results are in the run table.
      - serious
      - Every arm, re-arm and disarm increments gen in the context and writes it
        into the timer entry, so duplicates are dropped.
-     - timeout
+     - timeout (a TIMEOUT held until a second one of the same generation
+       waits, then released, and the second dropped)
    * - C5
      - During a fabric reset the logic that would answer with ERROR is held in
        reset. It cannot give the two-cycle ERROR (``ahb_hresp`` high with
@@ -166,7 +183,7 @@ only once its run passes, and the results are in the run table.
        transfers the two-cycle ERROR and OKAY otherwise. Its state flop has no
        reset and clears in the cycle after an ERROR and whenever no transfer
        is selected.
-     - fab_reset, ahb
+     - fab_reset (two-cycle ERROR with zero read data during fabric reset)
    * - C6
      - One command queue served all four timer macros. Doorbells that arm
        timers spread over the four macros fill it, because a macro takes a
@@ -177,4 +194,4 @@ only once its run passes, and the results are in the run table.
      - Each timer macro has its own 8-entry queue, reserved at issue by
        QP[2:1]. Each sequencer overlaps the next row's read with the current
        row's write and merges commands to the held row.
-     - workload, bank_skew
+     - workload, bank_skew, timeout (the sweep under load)

@@ -2,11 +2,10 @@ Holbaek-TPE integration notes
 =============================
 
 Holbaek-TPE is delivered to the chip top as a hard macro, one for each 400GbE
-port. The core is about 310 x 194 um at 1.6:1 (the exact outline is in the LEF
-abstract and is frozen at the first synthesis). Signals use M1 to M7 and the
-supply pins are on M9. The ports, registers and event rules are in
-"Holbaek-TPE interface", and the design and its floorplan in "Holbaek-TPE
-specification".
+port. The die is 315.360 x 197.100 um (core 311.04 x 192.78 um), fixed from
+the first synthesis. Signals use M1 to M7 and the supply pins are on M9. The
+ports, registers and event rules are in "Holbaek-TPE interface", and the
+design and its floorplan in "Holbaek-TPE specification".
 
 
 Hand-off views
@@ -64,9 +63,14 @@ Pin             Requirement
 ``fab_rst_n``   The same, on ``fab_clk``.
 ==============  ===============================================================
 
-The block enters reset two or three cycles after the pin falls, and transfers
-taken in the two cycles before that are lost. Each reset may be applied alone.
-Its effect on the ports is in "Holbaek-TPE interface", section Resets.
+Each domain enters reset on a clock edge three or four cycles after its pin
+falls, and leaves it two or three cycles after the pin rises. On the edge at
+which the core enters reset, ``rx_ready``, ``db_ready``, ``pb_valid``,
+``cq_valid`` and ``mbist_done`` fall, each from its own register, and
+transfers taken between the pin falling and that edge are lost. After a
+fabric reset STATUS is right in the first cycle. Each reset may be applied
+alone, and with ``test_mode`` high both come straight from their pins. The effect on the ports is in "Holbaek-TPE
+interface", section Resets.
 ``test_mode`` and ``mbist_mode`` are static and may change only while
 ``core_rst_n`` is low, and ``scan_en`` must be low outside scan shift.
 
@@ -103,9 +107,9 @@ Pin sides
 Edge       Pins                                     Layers
 =========  =======================================  ==============
 west       ``rx_``                                  M4, M6
-north      ``db_``                                  M5, M7
+north      ``db_``                                  M5
 east       ``pb_``, ``cq_``                         M4, M6
-south      ``ahb_``, test, clocks and resets        M5, M7
+south      ``ahb_``, test, clocks and resets        M5
 =========  =======================================  ==============
 
 Each interface is centred on the arm of the free core that leads to its logic
@@ -128,7 +132,8 @@ of the top's grid from the bumps to those pins adds to the block's own, so the
 IR-drop limit of the chip is shared out between the two levels. The top must
 hold its own drop to each copy's pins within the chip's limit less the block's
 3%. With a chip limit of 5%, for example, the top's grid may drop at most 2% to
-either copy.
+either copy. The block's own drop has not been analysed yet, so the 3% is a
+limit and not yet a result.
 
 
 Two copies on the SmartNIC
@@ -172,7 +177,8 @@ Each copy tests its own 20 macros at core speed.
 1. Hold ``core_rst_n`` low and set ``mbist_mode`` high.
 2. Release ``core_rst_n`` with ``core_clk`` at 1.111 ns.
 3. Wait for ``mbist_done``, which rises within 12,000 core cycles of the
-   ``core_rst_n`` rise. ``rx_ready`` and ``db_ready`` stay low.
+   ``core_rst_n`` rise (10,505 in the testbench's ``mbist`` run).
+   ``rx_ready`` and ``db_ready`` stay low.
 4. Read ``mbist_fail``, which is high if any read differed from the pattern.
    Both outputs hold until the next core reset.
 5. Hold ``core_rst_n`` low, set ``mbist_mode`` low, and release it. The memory
@@ -185,12 +191,18 @@ Both copies may run at once.
 Build targets
 -------------
 
-The views and sign-off are built by targets named in the Makefile.
+The Makefile and ``flow/backend.mk`` hold these targets.
 
 =================  ==============================================================
 Target             Builds
 =================  ==============================================================
+``make ci``        The test command. Sign-off's lock, design, bench and mutant
+                   checks, then the flow through global placement with the
+                   floorplan and early checks, and the project's own checks
+                   with each one's failing case
+``make place``     The placed design, from synthesis
+``make model``     The protocol models (outside CI)
+``make signoff``   The whole flow to GDS, the own checks on the final netlist,
+                   then sign-off
 ``make views``     The hand-off views above, from the routed database
-``make signoff``   The whole flow from a clean checkout to GDS, then sign-off
-``make test``      The testbench runs on the RTL
 =================  ==============================================================

@@ -81,8 +81,8 @@ requester receives. NAK here is always the sequence-error NAK, and its psn is
 the PSN that the responder expects next. The remote requester must set ackreq on the last
 packet of every message. Otherwise, with ack_limit above 1, a message whose
 last packet ends short of the limit is acknowledged only after the remote's
-timeout and a retransmission. The packet builder of this block does the same
-for every SEND and RETX it sends.
+timeout and a retransmission. The packet builder that takes this block's SEND and
+RETX requests must do the same, since ``pb_data`` carries no ackreq field.
 
 The PSN rules hold only while a packet leaves the network before the sender's
 ``sq_psn`` has moved 2^23 past it.

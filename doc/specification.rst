@@ -94,33 +94,43 @@ back-to-back hits writes, and it carries the updates of the whole run. Its
 write enable depends on nothing else, so a dropped timeout, a discarded packet
 or a QUERY at the end of a run still writes the context it holds.
 
+An eliminated event sends no timer command and returns its timer queue credit
+at W. The context on the bypass carries a timer-pending bit (and the arm or
+disarm it owes), so the last event of a run sends the run's net timer command
+even when it changes nothing itself.
+
 
 Write buffer
 ------------
 
 The context banks are single-port. A write that meets a read of the same bank
-parks in the write buffer, ``WB_DEPTH`` entries of flops (default 6, set
-between 4 and 8 after the first synthesis to bring the block nearest 48,000
-cells). Each entry holds a bank, a row and the 256-bit encoded word, and a row
-has at most one entry, so a new write to a buffered row replaces that entry's
-data. An entry drains to its bank in any cycle in which that bank has neither a
-read nor a new write.
+parks in the write buffer, ``WB_DEPTH`` entries of flops (6, fixed at the first
+synthesis). Each entry holds a bank, a row and the 256-bit encoded word, and a
+row has at most one entry. A write to a buffered row always replaces that
+entry's data, even when its bank is idle. A write that meets the read in R
+takes the lowest entry that was free at the start of the cycle. An entry
+drains to its bank in any cycle in which that bank has neither a read nor a
+direct write.
 
 The search in A compares the row with every entry and with the write in the
 write register, because that write may park at the end of the same cycle. A
 read whose row is buffered suppresses its bank read and carries the entry's
-index to D, where that entry is selected. An entry that a read has matched is
-not drained until the read has passed D, so a bank whose read was suppressed
-drains only its other entries.
+index to D, where that entry is selected. The entry is locked from the cycle
+in which A matches it until the read has passed D, so a bank whose read was
+suppressed drains only its other entries. A does not match an entry that
+drains in the same cycle, and its read goes to the bank instead, which holds
+the drained word by the time R reads it.
 
 The arbiter knows the bank and row of the write that W will present in the
 next cycle. It predicts whether that write collides with the read it is about
 to issue, and holds issue when the write would need an entry and none is free.
-With uniform traffic a read and a write meet in one bank in about one cycle in
-eight, and the buffer drains quickly. When all traffic hits
-one bank, every event needs a read and a write of that bank, so once the buffer
-is full the block falls to about half rate. Nothing is lost. Every park is
-counted in ``wb_parks``.
+The prediction counts the entries free at the start of the cycle, less one
+when the write now at the bank parks in a new entry. An entry that drains in
+the same cycle does not count as free. With uniform traffic a read and a write
+meet in one bank in about one cycle in eight, and the buffer drains quickly.
+When all traffic hits one bank, every event needs a read and a write of that
+bank, so once the buffer is full the block falls to about half rate. Nothing
+is lost. Every park is counted in ``wb_parks``.
 
 
 Output credits
@@ -149,9 +159,9 @@ Unit                    Contents
 ``tpe_arbiter``         Round-robin between receive and doorbell, with priority for
                         configuration and timeout events. Hazard tags, write-buffer
                         search, collision prediction, output and timer credits.
-``tpe_ctx_bank``        The 16 context macros behind their collars, local and final
-                        bank select, read register, write register, INJECT flip
-                        register.
+``tpe_ctx_bank``        The 16 context macros behind their collars, the local pair
+                        mux (kept as its own gates) and final bank select, read
+                        register, write register, INJECT flip register.
 ``tpe_write_buffer``    ``WB_DEPTH`` entries, row search, drain scheduling.
 ``tpe_ecc_check``,      (128,120) SEC-DED check and correction, and encode.
 ``tpe_ecc_encode``
@@ -171,8 +181,9 @@ Unit                    Contents
 ``tpe_mbist``           March controller at core speed, comparators behind the
                         first flops, done and fail.
 ``tpe_init``            Clears every context and timer row after core reset.
-``tpe_reset_sync``      Two-flop reset synchronizer per domain, bypassed by
-                        ``test_mode``.
+``tpe_reset_sync``      Reset synchronizer per domain, two plain flops and two
+                        delay flops, with a port reset one edge ahead of the
+                        logic reset. Bypassed by ``test_mode``.
 wrappers                ``tpe_clock_gate`` (ICG with test enable), ``tpe_sync`` (two
                         flops), ``tpe_sram_256x128`` and ``tpe_sram_256x64`` (macro
                         and collar).
@@ -209,13 +220,18 @@ TIMEOUT is processed (re-arm or disarm), and by SETUP, which disarms it. Every
 arm, re-arm and disarm increments ``gen`` in the context and writes it into the
 entry, so a queued or repeated timeout carries an old generation and is dropped.
 Only the last event of a same-QP run sends a command, with the run's net state.
+A timeout must reach issue before ``gen`` has moved 2^8 times since the sweep
+read its entry, and a timer command must leave its queue within the same
+bound, or an old generation could match again. The priority of timeouts and
+the 8-entry queues keep both far inside this bound.
 
 **Command queues.** Each timer macro has its own 8-entry command queue. The
 arbiter reserves one entry in queue QP[2:1] for every event it issues, and the
 entry is freed when the event leaves W without a command, or when the command
-leaves the queue. The loop from issue to the earliest pop is 6 cycles, so 6
-entries keep one event per cycle and 8 leave two cycles for the sequencer. The
-timer never refuses a push.
+leaves the queue. The credit check uses the counts at the start of the cycle.
+An entry is held for 6 cycles from issue to the earliest pop, so 7 entries
+keep one event per cycle on one macro and 8 leave one spare. The timer never
+refuses a push.
 
 Each macro's sequencer spends two macro cycles on a read-modify-write, and
 issues the read of the next command in the cycle between. It merges commands to
@@ -282,7 +298,8 @@ in "Holbaek-TPE interface", section Configuration commands.
 
 For test, INJECT arms a one-shot flip register in ``tpe_ctx_bank`` for one QP.
 The next write of that QP's context inverts up to two stored bits (0 to 255)
-on its way into the bank or the write buffer.
+on its way into the bank or the write buffer. The register holds one armed
+injection at a time, and a new INJECT replaces one that has not been used.
 
 
 Configuration commands and clock-domain crossing
@@ -291,8 +308,11 @@ Configuration commands and clock-domain crossing
 Software writes the staging registers and then COMMAND on the AHB-Lite slave
 (``fab_clk``). The command crosses to the core on a four-phase request and
 acknowledge, and the core copies the whole command (opcode, QP, index, 224-bit
-data, inject bits) into its own registers when it sees the synchronized request
-rise, so that a fabric reset cannot change it while it runs. COUNTER, INJECT
+data, inject bits) into its own registers, so that a fabric reset cannot change
+it while it runs. The copy is taken in the first cycle in which the
+synchronized request is high and kept only if the request is still high three
+cycles later, because a fabric reset clears the staged data on the same edge
+at which the request falls. COUNTER, INJECT
 and unknown opcodes complete at once in the core. SETUP and QUERY enter the
 arbiter as configuration events with the highest priority, and complete when
 they leave W, with the new or current context as result. The core holds the
@@ -300,9 +320,9 @@ result and raises the acknowledge. The fabric side copies the result into
 RESULT0 to RESULT6 when it sees the acknowledge rise, and drops the request.
 The core drops the acknowledge when it sees the request low.
 
-The command and result are held for the whole handshake, so only the request
-and acknowledge pass through ``tpe_sync`` synchronizers. STATUS.core_ready
-crosses the same way. AHB-Lite transfers never wait on the core. A command
+The command and result are held for the whole handshake, so only the request,
+the acknowledge, the core's active flag and STATUS.core_ready pass through
+``tpe_sync`` synchronizers. AHB-Lite transfers never wait on the core. A command
 written while the core is in reset, initializing or busy gets an ERROR
 response.
 
@@ -311,8 +331,10 @@ The handshake survives a reset of either side.
 * The core records a fall of the request while it works on a command, and that
   command then completes without an acknowledge, so the next rise is always a
   new command.
-* The fabric side's copy of the acknowledge resets to busy, so after a fabric
-  reset no request rises until the acknowledge has been seen low.
+* The fabric side's copies of the core's acknowledge, active flag and ready
+  level are synchronizers without reset, so STATUS is right in the first
+  cycle after a fabric reset, and no request rises while the core still works
+  on a command from before it.
 * After a core reset, a request that is still high is taken as a new command
   and runs again after initialization. Every command is idempotent, so this
   does no harm.
@@ -339,14 +361,19 @@ fab_clk   2.5 ns in func and mbist,            setup 75 ps, hold 8 ps
 ========  ===================================  ============================
 
 The two clocks are asynchronous. Each reset pin (``core_rst_n``,
-``fab_rst_n``, active low) goes through a ``tpe_reset_sync`` of two plain
-flops in its own domain, on assertion as well as release. Only the
-synchronizer's output resets logic and forces the ready outputs low, so every
-flop and port enters and leaves reset on a clock edge, two or three cycles
-after the pin moves. The clock must run for reset to take effect. All other
-flops use a synchronous reset, because no ASAP7 scan flop has an asynchronous
-one, and pure datapath registers qualified by a valid bit have none. With
-``test_mode`` high, the reset comes straight from the pin.
+``fab_rst_n``, active low) goes through a ``tpe_reset_sync`` in its own
+domain, on assertion as well as release. It has two plain flops and two delay
+flops. The second plain flop gives the port reset, which clears the registers
+that drive the ready and valid ports and ``mbist_done``. The logic reset
+follows one edge later, so those ports fall, each still from its own
+register, on exactly the edge at which the logic enters reset, three or four
+cycles after the pin falls. Both resets end together, and the block leaves
+reset two or three cycles after the pin rises. The delay flops also turn a
+one-cycle pulse at the second flop into one cycle of logic reset. The clock
+must run for reset to take effect. All other flops use a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one, and pure datapath
+registers qualified by a valid bit have none. With ``test_mode`` high, both
+resets come straight from the pin.
 
 =============  ===================================================================
 Reset          Effect
@@ -361,7 +388,8 @@ fabric alone   Staging, result and COMMAND registers clear. ``ahb_hreadyout``
                transfer selected during reset gets the two-cycle ERROR from a
                small self-clearing responder that fabric reset does not hold.
                Core traffic is untouched, and a command in flight runs to its end
-               without delivering its result.
+               without delivering its result. STATUS is right in the first
+               cycle after reset.
 =============  ===================================================================
 
 The responder's one state flop has no reset. It clears in the cycle after an
@@ -407,38 +435,44 @@ Floorplan
 ---------
 
 **Size.** The core holds the macros and the synthesized cells at 53% starting
-utilization.
+utilization, and the die is 1.6 times as wide as tall.
 
 * Macros: 16 x 16.72 x 84 = 22,472 um2 and 4 x 16.72 x 42 = 2,809 um2, so
   25,281 um2 in all.
-* Cells: 6,500 to 8,000 um2 (planning estimate).
-* Core: (25,281 + 6,600) / 0.53 = 60,150 um2, which at 1.6:1 is 310 x 194 um.
-  With 8,000 um2 of cells it would be (25,281 + 8,000) / 0.53 = 62,794 um2, or
-  317 x 198 um.
+* First synthesis (``WB_DEPTH`` 6): 31,788 um2 of cells and macros, so
+  6,507 um2 of cells.
+* Core: 31,788 / 0.53 = 59,977 um2, which on the row and site grid is
+  311.04 x 192.78 um (59,962 um2, 53.0%). With a 2.16 um margin the die is
+  315.360 x 197.100 um.
 
-The outline is set from the first synthesis at 1.6:1, wider than tall, and then
-frozen. Cells then fill only about a fifth of the area outside the macros
-(6,600 of 34,860 um2), which leaves room for the channels and the 256-bit
-buses.
+The outline was set from the first synthesis and is fixed in the flow
+settings. Cells then fill about a fifth of the area outside the macros
+(6,507 of 34,682 um2). After placement, with scan flops, buffers and taps, the
+design area is 33,224 to 33,415 um2 with the macros, so cells take about 23%
+(runs of "Global-route congestion: bank pairs in one column, timer stacks at
+the east edge"). The rest is left for the channels and the 256-bit buses.
 
-**Macros.** The context banks sit in four corner clusters of two banks each,
-and the timer macros in two stacks of two at the east edge, beside the east
-clusters. A bank is a mirrored pair of macros whose pin edges face a shared
-channel of 15 um (``MY`` and ``R0`` in the north, ``R180`` and ``MX`` in the
-south), with the read-data pins at the end nearest the middle of the core. The
-back-to-back macros of neighbouring banks sit 1 um apart under a placement
-blockage.
+**Macros.** The context banks stand in four columns, two in the west and two
+in the east, and column k holds bank 2k in the north row and bank 2k+1 in the
+south row. Each local 2:1 read mux joins one such pair, so both of its banks
+put their read data out at the same channel mouth on the middle band. A bank
+is a mirrored pair of macros whose pin edges face a shared channel of 15 um
+(``MY`` and ``R0`` in the north, ``R180`` and ``MX`` in the south), with the
+read-data pins at the end nearest the middle band. The back-to-back macros of
+neighbouring columns sit 1 um apart under a placement blockage. The timer
+macros stand in two stacks of two at the east edge, with an 8 um pin channel
+facing west to the east columns, so no context bus crosses a timer macro.
 
-* Bank width: 16.72 + 15 + 16.72 = 48.4 um. Cluster: 2 x 48.4 + 1 = 97.9 um.
-* North row: 97.9 + 97.9 + 16.7 (timer stack) = 212.5 um of 310 um. About
-  80 um go to the centre column, and the remaining 17 um to the timer stacks'
-  pin channel and the edge clearance.
-* Height: a cluster and a timer stack are both 84 um tall, so the middle band
-  is 194 - 2 x 84 = 26 um (30 um at the larger outline).
+* Bank width: 16.72 + 15 + 16.72 = 48.44 um. Two columns: 2 x 48.44 + 1 =
+  97.88 um.
+* Core width: 97.88 (west) + 90.56 (centre column) + 97.88 (east) + 8 (timer
+  pin channel) + 16.72 (timer stack) = 311.04 um.
+* Height: a bank and a timer stack are both 84 um tall, so the middle band is
+  192.78 - 2 x 84 = 24.78 um.
 
 This leaves a cross of free core. The middle band runs from the parser pins on
-the west to the output pins on the east, and the centre column from the
-doorbell pins on the north to AHB-Lite and test on the south.
+the west to the output pins on the east, and the centre column (90.6 um) from
+the doorbell pins on the north to AHB-Lite and test on the south.
 
 **Channel width.** A bank has 2 x 267 = 534 signal pins (256 read data, 256
 write data, 2 x 11 address, enables and clock). We used the vertical tracks of
@@ -448,7 +482,7 @@ and 15 / 0.064 = 234 M7 tracks, 546 in all, or about 490 once straps and pin
 access take the same tenth that leaves 330 of 364 in 10 um. That is fewer than
 534, so the channel cannot take every wire alone.
 
-* The write bus (256 wires) arrives over the cluster on M6 and drops straight
+* The write bus (256 wires) arrives over the macros on M6 and drops straight
   onto the write-data pins, so it uses no length of channel track.
 * Read data can also run on M5 and M7 over the bank's own macros, which have
   about 348 + 261 = 609 tracks each.
@@ -456,9 +490,16 @@ access take the same tenth that leaves 330 of 364 in 10 um. That is fewer than
   about 490 tracks (57%), beside the collar muxes and hold buffers.
 
 Rows in a 15 um channel get tap cells, which rows under 14 um would not. The
-two banks of a channel column meet in a local 2:1 read mux at the channel mouth,
-which halves the read wires that turn toward the read register. The channel
-width and layer use are confirmed at global route from the congestion map.
+local pair mux halves the read wires that turn from a column toward the read
+register. Synthesis would merge it into the final bank select and pull read
+data across the neighbouring columns, so it is kept as its own gates.
+
+**Congestion.** The global route still carries overflow. With five rip-up
+rounds, the first placement left 5,031 gcells of overflow, this floorplan
+666, and this floorplan with the pair mux kept, as the RTL now has it, 48
+(runs of "Global-route congestion: bank pairs in one column, timer stacks at
+the east edge"). What is left is mostly the write bus entering the columns
+beside the centre column.
 
 ==========================  =============================================================
 Region                      Logic
@@ -471,28 +512,31 @@ Centre, south               AHB-Lite, CDC, counters, MBIST controller, reset syn
 ==========================  =============================================================
 
 **Pins.** Each interface sits on its edge, centred on the arm of the cross that
-leads to its logic. West and east pins use M4 and M6, north and south pins M5
-and M7, on every second track. That gives 1 / 0.096 + 1 / 0.128 = 18.2 pins per
-um of edge.
+leads to its logic. West and east pins use M4 and M6, north and south pins M5,
+on every second track. That gives 1 / 0.096 + 1 / 0.128 = 18.2 pins per um on
+the west and east edges and 1 / 0.096 = 10.4 on the north and south.
 
-=====  ====  =================  ==========================
+=====  ====  =================  =============================
 Edge   Pins  Interfaces         Edge length used
-=====  ====  =================  ==========================
-west   162   ``rx_``            8.9 um of the 26 um band
-north  130   ``db_``            7.1 um of the 80 um column
-east   324   ``pb_``, ``cq_``   17.8 um of the 26 um band
-south  127   AHB-Lite, test,    7.0 um of the 80 um column
+=====  ====  =================  =============================
+west   162   ``rx_``            8.9 um of the 24.8 um band
+north  130   ``db_``            12.5 um of the 90.6 um column
+east   324   ``pb_``, ``cq_``   17.8 um of the 24.8 um band
+south  127   AHB-Lite, test,    12.2 um of the 90.6 um column
              clocks, resets
-=====  ====  =================  ==========================
+=====  ====  =================  =============================
 
 
 Power grid
 ----------
 
-Standard-cell rows get M1 and M2 rails. Straps run on M5 and M6, and wide
-straps on M8 and M9, with the block's supply pins on M9. Over the macros the M5
-straps join the macros' M4 supply pins. Signals use M1 to M7 only, so M8 and
-M9 carry nothing but power.
+Standard-cell rows get M1 and M2 rails. The core grid has straps on M5 and M6
+and wide straps on M8 and M9, with the block's supply pins on M9. The macros
+and their 2 um halo have a grid of their own, whose M5 straps cross the
+macros' M4 supply pins and join M8 directly. The core grid's M5 and M6 straps
+stop at the halo, so there are no M6 straps over the macros, where M6 is the
+only horizontal layer left to signals. Signals use M1 to M7 only, so M8 and M9
+carry nothing but power.
 
 The static IR drop must stay within 3% per rail, which is 21 mV at 0.70 V and
 19 mV at the slow corner's 0.63 V. The macros are taken at 5 mW per
@@ -500,7 +544,8 @@ The static IR drop must stay within 3% per rail, which is 21 mV at 0.70 V and
 16 x 5 + 4 x 3 = 92 mW, or 146 mA at 0.63 V. Cell power comes from the
 sustained workload run's activity. The drop is measured from the M9 pins, so
 the chip top's drop to those pins adds to it (see "Holbaek-TPE integration
-notes", section Power).
+notes", section Power). The IR drop of this grid has not been analysed yet.
+Only the connectivity of both supplies has been checked.
 
 
 Clock tree
@@ -517,7 +562,9 @@ against 50 ps of macro hold plus 8 ps of uncertainty, so with a common clock
 all 2,504 macro inputs would fail hold by 15 ps. With the macro clock 50 ps
 early they pass with about 35 ps. The cost falls on the R-stage paths into the
 macros, which keep 1,111 - 33 - 50 - 50 = 978 ps for clock-to-output, collar
-mux and wire. The context read gains the same 50 ps.
+mux and wire. The context read gains the same 50 ps. The clock tree does not
+meet this yet. In the first clock tree of the run table the macros run 24 to
+150 ps ahead of the flops.
 
 The port registers are kept near the mean clock arrival, because the port
 budgets count from it.
@@ -548,10 +595,15 @@ the first flops after the macros.
 * The context banks are read one bank per cycle through the bank select into
   the read register, so a read element takes 8N cycles.
 * The first write element goes to every bank at once, N cycles.
-* In each read-then-write element, bank k is written in the cycle that reads
-  bank k+1, so the writes cost no extra cycles.
+* In each read-then-write element, banks 0 to 6 are written in the cycle that
+  reads the next bank, so the writes cost no extra cycles.
+* Bank 7 is written in the cycle that reads bank 7 itself, because all banks
+  share one BIST address bus and the next cycle already carries the next
+  address. This relies on the macro returning the old word in a cycle that
+  reads and writes, as its model does.
 * Context array: N + 5 x 8N = 41N = 10,496 cycles, against 12,000, leaving
-  1,504 cycles (12.5%).
+  1,504 cycles (12.5%). The testbench's ``mbist`` run measures 10,505 cycles
+  from the ``core_rst_n`` rise to ``mbist_done``.
 * The timer macros run in parallel through their own read registers.
 
 Writing every bank at once after its reads would add a cycle per row to each
@@ -592,9 +644,10 @@ Update loop            2:1 bypass, 24-bit compare, 24-bit add, select, about
                        600 ps of 1,078 ps at SS (estimate)
 Flops                  about 9,000 at first estimate, about 9,860 with four timer queues,
                        against 16 x 650 = 10,400 (estimate)
-MBIST                  41N = 10,496 of 12,000 cycles
+MBIST                  41N = 10,496 of 12,000 cycles, 10,505 in the ``mbist`` run
 Response latency       7 of 8 cycles
-Static IR drop         3% per rail, with macro power as estimated above
+Static IR drop         3% per rail, with macro power as estimated above (not yet
+                       analysed)
 =====================  ==============================================================
 
 The testbench prints ``events_per_kcycle`` from the sustained workload run
@@ -605,7 +658,18 @@ The testbench prints ``events_per_kcycle`` from the sustained workload run
 Protocol models
 ---------------
 
-The ordering and replay rules of the pipeline and of the command handshake are
-checked in small Murphi models. The models, what they check, what they leave
-out and the tests that came from them are described in "Holbaek-TPE protocol
-models".
+The transport's ordering and replay rules and the pipeline's bypass, write
+buffer and timer credits are checked in two small Rumur (Murphi) models. They
+are described, with what they check, what they leave out and the bench
+scenarios that came from them, in "Protocol models". The write-buffer, credit
+and timer rules above are the ones that the models needed. The rules also hold
+only under two conditions outside the block.
+
+* A packet must leave the network before the sender's ``sq_psn`` has moved
+  2^23 past it. An older duplicate would arrive ahead of ``epsn`` by the
+  window or more, where the rules can no longer recognize it.
+* The remote requester must set ``ackreq`` on the last packet of each message.
+  With ``ack_limit`` above 1, a message whose last packet ends short of the
+  limit is otherwise acknowledged only after a timeout and a retransmission,
+  which counts a retry. The packet builder does the same for the block's SEND
+  and RETX requests.

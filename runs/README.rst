@@ -1,0 +1,29 @@
+Runs
+====
+
+One row per run that decided something. Timing is the ``func`` mode at the
+slow corner (SS, 0.63 V, 100 C, 5% OCV, 10% on the macros). Before the clock
+tree it uses ideal clocks and estimated wire parasitics, and every figure
+rests on the typical-only SRAM view, so all of them are estimates. Overflow is
+the total of a global route stopped after five rip-up rounds (three for the
+first run). Area is OpenROAD's design area after placement, standard cells and
+the 25,281 um2 of macros together.
+
+==========  ===============================  ==========  =======  ==========  =======  ========  =====  ========
+Date        Run                              Stage       WNS ps   TNS ps      Hold ps  Overflow  DRC    Area um2
+==========  ===============================  ==========  =======  ==========  =======  ========  =====  ========
+2026-12-20  first placement                  placement   +20.3    0           n/a      5,031     n/a    33,277
+2026-12-20  A: bank pairs in one column      placement   +11.9    0           n/a      1,435     n/a    33,325
+2026-12-20  B: timer stacks at east edge     placement   +9.7     0           n/a      854       n/a    33,397
+2026-12-20  C: B, local read mux kept        placement   +3.2     0           n/a      48        n/a    33,415
+2026-12-20  first clock tree (on first run)  clock tree  -159.9   -78,430     -132.9   n/a       n/a    n/a
+==========  ===============================  ==========  =======  ==========  =======  ========  =====  ========
+
+Hold is not meaningful before the clock tree and is left out there. The clock
+tree row is before repair, whose first attempt did not converge in 17 minutes
+and was stopped.
+
+Records:
+
+* "Global-route congestion: bank pairs in one column, timer stacks at the east
+  edge" (runs A, B and C).
