@@ -17,6 +17,7 @@ Date        Run                              Stage       WNS ps   TNS ps      Ho
 2026-12-20  B: timer stacks at east edge     placement   +9.7     0           n/a      854       n/a    33,397
 2026-12-20  C: B, local read mux kept        placement   +3.2     0           n/a      48        n/a    33,415
 2026-12-20  first clock tree (on first run)  clock tree  -159.9   -78,430     -132.9   n/a       n/a    n/a
+2026-12-20  port registers, pair mux kept    placement   +4.9     0           n/a      31        n/a    33,400
 ==========  ===============================  ==========  =======  ==========  =======  ========  =====  ========
 
 Hold is not meaningful before the clock tree and is left out there. The clock
@@ -27,3 +28,5 @@ Records:
 
 * "Global-route congestion: bank pairs in one column, timer stacks at the east
   edge" (runs A, B and C).
+* "Placement with port registers, early write-buffer decisions and the kept
+  pair mux".
