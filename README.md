@@ -1,0 +1,117 @@
+# Holbaek-TPE
+
+Holbaek-TPE is the RDMA transport event pipeline of one 400GbE port. It takes
+receive events from the header parser and doorbells from the doorbell engine,
+reads each queue pair's context from SRAM, checks PSN and window, updates
+credits, ACK coalescing and retry state, and sends ACK, NAK, SEND and
+retransmit requests to the packet builder and completions to the host. It
+issues one event per cycle at 900 MHz, back-to-back events on one queue pair
+included. The block is built flat in ASAP7 from SystemVerilog with our own
+Yosys and OpenROAD scripts, one per stage, driven by make: 49,610 cells after
+synthesis and 20 SRAM macros.
+
+![placed layout](runs/layout_place.png)
+
+The picture is the placed design: context banks in four corner clusters, the
+timer macros at the east edge, and the logic in the cross of free core between
+them, coloured by unit.
+
+## Targets and results
+
+The design is **not signed off**. It has been taken through placement; the
+clock tree, routing and the full `signoff run` are still open. Figures come
+from commit 8d949a6 (RTL, flow and bench); the run records under runs/ give
+each run. Timing figures at placement use ideal clocks, estimated wires and the
+typical-only SRAM view, so they are estimates.
+
+| Target (requirements, item 4 and exit criteria) | Limit | Measured | Where |
+|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns | WNS +4.9 ps, TNS 0 at placement (func and mbist) | runs/2026-12-20-port-registers.rst |
+| Fabric clock | 2.5 ns | met at placement | same run, reports/tpe_func.place.rpt |
+| Scan shift | 10 ns | WNS +786.9 ps at placement | same run |
+| Hold, also at FF | 0 | not measured yet (no routed clock tree) | open |
+| Port budgets, uncertainty, modes | as the locked limits | constraints pass `signoff run --early` in all three modes | CI |
+| Events per kcycle | at least 1,000 | 1,000 | bench run workload, `signoff --only bench` |
+| Response latency | at most 8 cycles | 7 | bench run latency |
+| MBIST of all 20 macros | at most 12,000 cycles | 10,505 on RTL; routed netlist not yet | bench run mbist |
+| SLVT share | at most 32% | 3.9% of cells at placement | reports/tpe_func.place.rpt |
+| Outline | 1.6:1 at 53% | 315.360 x 197.100 um die, 53.0% start | flow/settings.tcl, check_floorplan |
+| Pin edges and layers | as specified; signals M1 to M7 | held by check_floorplan | CI |
+| Global route | no overflow | 31 overflows after five rip-up rounds | runs/2026-12-20-port-registers.rst |
+| Static IR drop | 3% per rail | not analysed yet | open |
+| Scan chains | at most 16 of at most 650 | 16 chains, at most 633 flops, in a trial of the stitching stage | open in the flow |
+| No test logic between macro read data and first flop | none | none on the synthesized and placed netlists, at most 5 levels | checks/read_path.sh |
+| Mutants | 85% of 30, 70% of 20 more | 86.7% and 85% | `signoff --only mutants` |
+
+## Status
+
+Closed:
+- Specification, interface, design review table and protocol models (Rumur,
+  `make model`), with the six cases of the second review fixed in the design.
+- The full RTL at `WB_DEPTH` 6 and its self-checking bench: all twelve runs
+  pass, and sign-off's lock, design, bench and mutant checks pass.
+- Constraints by mode and the flow through placement on the designed
+  floorplan, with timing met at placement and the global-route overflow down
+  from 5,031 to 31.
+
+Open, in signoff/pending where sign-off judges them:
+- Clock tree: the first tree had 151 ps of core_clk skew and put the macros
+  24 to 150 ps ahead of the flops instead of about 50 (R9), and its setup
+  repair did not converge.
+- Detailed routing, the final database, GDS, the hand-off views and the full
+  `signoff run` in every mode; static IR drop; hold at FF; MBIST and the scan
+  shift simulation on the routed netlist.
+- Scan stitching is a flow stage (`make stitch`) but is not yet part of the
+  placed database that CI checks.
+- The cell count is 49,610, 3.4% over the planned 48,000: duplicated selects,
+  registered write-buffer decisions and the kept pair mux came with the timing
+  and congestion fixes. `WB_DEPTH` stays at 6, the value nearest 48,000 at the
+  first synthesis.
+- RTL freeze has not been declared.
+
+Known weaknesses are listed in doc/design_review.rst and in the run records:
+the write-buffer replace lets another entry of the bank drain in the same cycle,
+which the pipeline model does not allow; no bench run drops an event at
+distance 5 behind a normal one (R4 names 1 to 5, the bench covers 1 to 4);
+`mbist_fail` is never raised by the bench, since no macro model can be made
+faulty from the bench; bank 7's BIST write relies on the macro returning the
+old word in a read-write cycle.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file; `tpe_top` is the top |
+| tb/ | self-checking testbench, reference model, scoreboard, behavioural models of the macros and the clock gate |
+| model/ | Rumur models of the transport messages and of the pipeline |
+| flow/ | constraints by mode, flow settings and one Tcl script per stage |
+| checks/ | the project's own checks: four-state reset, macro read path, Vt mix, scan shift |
+| signoff/ | sign-off configuration, the specification's limits, the pending list |
+| doc/ | specification, interface, design review, protocol models, integration notes |
+| runs/ | run table, run records and pictures |
+| tests/cases/ | inputs written for the project's tests, the bad inputs among them |
+
+## Tools
+
+The flow needs the machine's `yosys` (with `read_slang`), `openroad`, `sta`,
+`verilator`, `iverilog`, `klayout`, the ASAP7 platform under `$FLOW_HOME`, and
+the `signoff` command, which is the project's sign-off: only SIGNOFF PASS is
+signed off. `make model` also needs Debian's `rumur`.
+
+## Commands
+
+The test command, which CI runs (about 30 minutes on this machine, over the
+20 minutes we aim at, mostly global placement):
+
+    make ci
+
+| Target | What it does |
+|---|---|
+| `make ci` | `signoff run --only lock,design,bench,mutants`; the flow through global placement, which stops on an unconstrained port, an unmatched constraint, an illegal macro or an unfed supply; the floorplan and scan target check and its failing case; `signoff run --early` on the placed database; the own checks on it and each check's failing case |
+| `make place report image` | synthesis to the placed database under build/flow, timing per mode, the picture |
+| `make congestion` | a global-route probe of the placed design with congestion maps |
+| `make model` | both protocol models and the variants that must fail |
+| `make signoff` | the whole flow to GDS, the own checks on the final netlist and the full `signoff run` |
+| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off |
+
+`build/` is meant to be a link to a folder under /var/cache, made by hand.
