@@ -2052,6 +2052,11 @@ module tpe_tb;
       int qg;
       int qh;
       int qf;
+      int qz;
+      logic [31:0] quiet_timeouts;
+      logic [31:0] quiet_dropped;
+      logic [31:0] quiet_timeouts_after;
+      logic [31:0] quiet_dropped_after;
       longint start;
       longint last_ack_cycle;
       longint retx;
@@ -2078,6 +2083,29 @@ module tpe_tb;
       setup_qp(qd, make_context(QPS_RTS, 16'd64, 8'd50, 4'd1, 3'd3, 16'd8), 1'b1);
       setup_qp(qe, make_context(QPS_RTS, 16'd64, 8'd50, 4'd1, 3'd3, 16'd8), 1'b1);
       setup_qp(qg, make_context(QPS_RTS, 16'd64, 8'd50, 4'd1, 3'd1, 16'd4), 1'b1);
+
+      // one expiry in a quiet block gives exactly one TIMEOUT event
+      qz = 8 * 30 + 5;
+      setup_qp(qz, make_context(QPS_RTS, 16'd64, 8'd50, 4'd1, 3'd3, 16'd4), 1'b1);
+      read_counter(CNT_TIMEOUT_EVENTS, quiet_timeouts);
+      read_counter(CNT_DROPPED, quiet_dropped);
+      start = core_cycle;
+      db_queue.push_back(post_word(qz, 16'd1));
+      guard = 0;
+      while (first_pb(qz, PB_RETX, start) < 0) begin
+        @(posedge core_clk);
+        guard++;
+        if (guard > 16 * 5 + 2100 + 200)
+          fail("quiet timeout: no retransmission");
+      end
+      cycles(100);
+      read_counter(CNT_TIMEOUT_EVENTS, quiet_timeouts_after);
+      read_counter(CNT_DROPPED, quiet_dropped_after);
+      if (quiet_timeouts_after - quiet_timeouts != 32'd1 || quiet_dropped_after != quiet_dropped)
+        fail($sformatf("quiet timeout: %0d TIMEOUT events and %0d dropped for one expiry",
+                       quiet_timeouts_after - quiet_timeouts, quiet_dropped_after - quiet_dropped));
+      rx_queue.push_back(ack_word(qz, setup_context[qz].sq_psn, 8'd40));
+      wait_ports_idle();
 
       start = core_cycle;
       db_queue.push_back(post_word(qa, 16'd3));
