@@ -24,7 +24,7 @@ stitch: $(B)/3_3_scan_stitch.odb
 
 # clock trees and repair at both corners
 $(B)/4_1_cts.stamp: $(B)/3_3_scan_stitch.odb FORCE
-	$(call stamp,synthesis|routing,$(B)/3_3_scan_stitch.odb $(CORNER_SCRIPTS) flow/scripts/cts.tcl $(CONSTRAINTS))
+	$(call stamp,synthesis|routing,$(B)/3_3_scan_stitch.odb $(CORNER_SCRIPTS) flow/scripts/cts.tcl flow/scripts/clock_balance.tcl $(CONSTRAINTS))
 
 $(B)/4_1_cts.odb: $(B)/4_1_cts.stamp
 	$(call run,$(OPENROAD) flow/scripts/cts.tcl,4_1_cts)

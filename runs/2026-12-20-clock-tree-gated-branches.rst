@@ -14,9 +14,10 @@ Cause
 We grouped the registers by the clock gate above them and read their arrivals
 at the slow corner on the tree builder's own result (old placement, macros off
 the tree). Inside a branch the spread is small: under 15 ps for 82 of the 95
-branches, 15 to 41 ps for the other 13, the largest among them (``u_update.u_c_gate`` with 362
-flops over 137 x 68 um, the write-buffer entries with 267). The skew comes
-from the branch means, which run from 351 to 453 ps.
+branches, and 15 to 41 ps for the other 13, the largest among them
+(``u_update.u_c_gate`` with 362 flops over 137 x 68 um, the write-buffer
+entries with 267). The skew comes from the branch means, which run from 351 to
+453 ps.
 
 The tree builder puts the clock gates (and any macro) on a tree of their own
 and then evens out the branches below them by inserting whole root buffers
@@ -99,6 +100,15 @@ violating endpoint left, mostly by Vt swaps::
   1200* | 17 | 157 | 7 |  -28.121 | -155815.7 |   -248.9 | 1427 | u_ctx_bank.g_bank[7].u_sram_lo.u_macro/wd_in[5]
   final | 17 | 210 | 7 |    0.481 | -155599.5 |      0.0 |    0 | u_ctx_bank.g_bank[0].u_sram_hi.u_macro/wd_in[124]
 
+Hold repair alone on E's tree checkpoint (``hold_only.tcl`` in the run's
+folder, scan_en and mbist_mode free, margin 10 ps, HB cells allowed) took
+3.4 minutes and inserted 2,707 buffers (+2.1% area). Hold came out at
++10.7 ps slow and +10.0 ps fast with no failing endpoint, and the setup WNS
+stayed at -122.4 ps (TNS -50.4 ns before, -51.7 ns after)::
+
+  0     |  0 |    0 | 0 | +0.0% | -71.029 | -26363.023 | u_rx_if.u_buffer.entry_data[259]$_DFF_P_/D
+  final | 66 | 2707 | 0 | +2.1% |  10.001 |      0.000 | cq_data[86]$_DFF_P_/SI
+
 Of the 1,406 endpoints that failed setup on E's tree checkpoint, 1,309 are
 macro inputs (worst -118.1 ps), 33 clock gate enables (worst -122.4 ps) and
 64 flops (worst -32.6 ps). A gate is clocked about 90 ps ahead of its flops, so
@@ -123,12 +133,19 @@ What is still open
 * Macro leads in E miss 50 +- 15 ps at both corners together: at the slow
   corner 28 to 68 ps, at the fast 6 to 39 ps. The macro path is richer in wire
   than the register path, so it slows less at the slow corner than the delay
-  cells can make up. Eleven macros have a fast lead under 35 ps.
+  cells can make up. Fifteen macros have a fast lead under 35 ps, and four
+  miss the window at the slow corner.
 * The padding costs 6 to 8 minutes, about a minute a round for the full
   timing update at two corners.
-* Hold repair was not seen to finish. In E it started from 7,365 endpoints
-  (WNS -68.2 ps, TNS -26.2 ns, worst ``u_rx_if.u_buffer.entry_data[259]``)
-  and the session was stopped a minute in. A hold-only session on E's tree
-  checkpoint was still running when this record was written.
+* Hold repair after setup repair was not run to its end: in E it started
+  from 7,365 endpoints (WNS -68.2 ps, TNS -26.2 ns) and the session was
+  stopped a minute in. The hold figures above come from hold repair alone on
+  E's tree checkpoint, so the stage has not been seen to close setup and hold
+  together.
 * Insertion rose from 425 to about 494 ps at the slow corner, because every
   branch is padded up to the latest.
+* The placement written at 18:09 was not run.
+* Clock-pin slew at the typical corner (60 ps at most) and the port skew
+  check were not read, and ``signoff`` was not run on any of these trees.
+* The make stamp of the tree stage does not list ``clock_balance.tcl``, so a
+  change to it alone does not rerun the stage.
