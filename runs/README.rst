@@ -18,11 +18,13 @@ Date        Run                              Stage       WNS ps   TNS ps      Ho
 2026-12-20  C: B, local read mux kept        placement   +3.2     0           n/a      48        n/a    33,415
 2026-12-20  first clock tree (on first run)  clock tree  -159.9   -78,430     -132.9   n/a       n/a    n/a
 2026-12-20  port registers, pair mux kept    placement   +4.9     0           n/a      31        n/a    33,400
+2026-12-20  clock tree with branch padding   clock tree  -1.7     -7.5        +4.4     n/a       n/a    n/a
 ==========  ===============================  ==========  =======  ==========  =======  ========  =====  ========
 
-Hold is not meaningful before the clock tree and is left out there. The clock
-tree row is before repair, whose first attempt did not converge in 17 minutes
-and was stopped.
+Hold is not meaningful before the clock tree and is left out there. The first
+clock tree row is before repair, whose first attempt did not converge in 17
+minutes and was stopped. The second is after setup and hold repair at both
+corners, with the worse corner's hold.
 
 Records:
 
@@ -30,3 +32,5 @@ Records:
   edge" (runs A, B and C).
 * "Placement with port registers, early write-buffer decisions and the kept
   pair mux".
+* "Clock tree: gated branches and macro clocks".
+* "Clock tree with branch padding on the current placement".
