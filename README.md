@@ -18,9 +18,10 @@ them, coloured by unit.
 
 ## Targets and results
 
-The design is **not signed off**. It has been taken through placement; the
-clock tree, routing and the full `signoff run` are still open. Figures come
-from commit 8d949a6 (RTL, flow and bench); the run records under runs/ give
+The design is **not signed off**. It has been taken through placement and a
+first clock tree with repair; routing and the full `signoff run` are still
+open. Figures come from commit 8d949a6 (RTL, flow and bench), the clock tree
+from commit 236bd7f; the run records under runs/ give
 each run. Timing figures at placement use ideal clocks, estimated wires and the
 typical-only SRAM view, so they are estimates.
 
@@ -29,7 +30,7 @@ typical-only SRAM view, so they are estimates.
 | Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns | WNS +4.9 ps, TNS 0 at placement (func and mbist) | runs/2026-12-20-port-registers.rst |
 | Fabric clock | 2.5 ns | met at placement | same run, reports/tpe_func.place.rpt |
 | Scan shift | 10 ns | WNS +786.9 ps at placement | same run |
-| Hold, also at FF | 0 | not measured yet (no routed clock tree) | open |
+| Hold, also at FF | 0 | +9.3 ps at SS, +4.4 ps at FF after the clock tree and its repair, before routing | runs/2026-12-20-clock-tree-placed.rst |
 | Port budgets, uncertainty, modes | as the locked limits | constraints pass `signoff run --early` in all three modes | CI |
 | Events per kcycle | at least 1,000 | 1,000 | bench run workload, `signoff --only bench` |
 | Response latency | at most 8 cycles | 7 | bench run latency |
@@ -55,9 +56,10 @@ Closed:
   from 5,031 to 31.
 
 Open, in signoff/pending where sign-off judges them:
-- Clock tree: the first tree had 151 ps of core_clk skew and put the macros
-  24 to 150 ps ahead of the flops instead of about 50 (R9), and its setup
-  repair did not converge.
+- Clock tree: branch padding and repair give setup WNS -1.7 ps (TNS -7.5 ps)
+  at SS and positive hold at both corners before routing, but core_clk skew is
+  138 ps at SS and the macros lead the flops by 34 to 71 ps instead of about
+  50 (R9).
 - Detailed routing, the final database, GDS, the hand-off views and the full
   `signoff run` in every mode; static IR drop; hold at FF; MBIST and the scan
   shift simulation on the routed netlist.
