@@ -53,3 +53,18 @@ global route, which follows this stage.
 
 Not checked: clock-pin slew at the typical corner, port skew as sign-off
 measures it, and anything after global routing.
+
+Global route after the tree
+---------------------------
+
+``make groute`` then routed the repaired tree's database globally on M2 to M7
+with a layer adjustment of 0.25. After 20 extra rip-up rounds (23.5 minutes)
+two gcells were still over capacity, one on M4 and one on M6, and the stage
+stopped on them as it must::
+
+  Total          6640908       1585232           23.87%             2 /  0 /  2
+  Error: global_route.tcl, 25 global route left an overflow of 2; map in build/flow/reports/5_1_global_route_congestion.rpt
+
+M7 carries 2.9% of its capacity, so room is left above the macros. The log
+also names a net of 10,168 pins, which is ``scan_en`` still without a buffer
+tree. Detailed routing was not started.

@@ -18,7 +18,7 @@ Date        Run                              Stage       WNS ps   TNS ps      Ho
 2026-12-20  C: B, local read mux kept        placement   +3.2     0           n/a      48        n/a    33,415
 2026-12-20  first clock tree (on first run)  clock tree  -159.9   -78,430     -132.9   n/a       n/a    n/a
 2026-12-20  port registers, pair mux kept    placement   +4.9     0           n/a      31        n/a    33,400
-2026-12-20  clock tree with branch padding   clock tree  -1.7     -7.5        +4.4     n/a       n/a    n/a
+2026-12-20  clock tree with branch padding   global rt.  -1.7     -7.5        +4.4     2         n/a    n/a
 ==========  ===============================  ==========  =======  ==========  =======  ========  =====  ========
 
 Hold is not meaningful before the clock tree and is left out there. The first

@@ -18,9 +18,9 @@ them, coloured by unit.
 
 ## Targets and results
 
-The design is **not signed off**. It has been taken through placement and a
-first clock tree with repair; routing and the full `signoff run` are still
-open. Figures come from commit 8d949a6 (RTL, flow and bench), the clock tree
+The design is **not signed off**. It has been taken through placement, a first
+clock tree with repair and a global route with 2 overflows left; detailed
+routing and the full `signoff run` are still open. Figures come from commit 8d949a6 (RTL, flow and bench), the clock tree
 from commit 236bd7f; the run records under runs/ give
 each run. Timing figures at placement use ideal clocks, estimated wires and the
 typical-only SRAM view, so they are estimates.
@@ -38,7 +38,7 @@ typical-only SRAM view, so they are estimates.
 | SLVT share | at most 32% | 3.9% of cells at placement | reports/tpe_func.place.rpt |
 | Outline | 1.6:1 at 53% | 315.360 x 197.100 um die, 53.0% start | flow/settings.tcl, check_floorplan |
 | Pin edges and layers | as specified; signals M1 to M7 | held by check_floorplan | CI |
-| Global route | no overflow | 31 overflows after five rip-up rounds | runs/2026-12-20-port-registers.rst |
+| Global route | no overflow | 2 overflows after the clock tree and 20 rip-up rounds (31 at placement after five) | runs/2026-12-20-clock-tree-placed.rst |
 | Static IR drop | 3% per rail | not analysed yet | open |
 | Scan chains | at most 16 of at most 650 | 16 chains, at most 633 flops, in a trial of the stitching stage | open in the flow |
 | No test logic between macro read data and first flop | none | none on the synthesized and placed netlists, at most 5 levels | checks/read_path.sh |
