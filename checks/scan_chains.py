@@ -34,6 +34,13 @@ def single_output(name):
     return outputs[0]
 
 
+# The first stage of a clock-domain synchronizer (tpe_sync) is left off the
+# chains, with its SI on its own D so that it captures alike in both modes.
+def held_out(name):
+    connections = cells[name]["connections"]
+    return connections["SI"] == connections["D"] and re.search(r"\.u_sync_\w+\.stage1\b", name) is not None
+
+
 # Scan path: from a net through buffers and inverters only, to SI pins and
 # scan_out ports. Functional loads on the way are left alone.
 def scan_successors(bit):
@@ -44,7 +51,7 @@ def scan_successors(bit):
         for name, pin, index in netlist.loads.get(bit, []):
             if kind(name) in ("buffer", "inverter") and pin == "A":
                 stack.append((single_output(name), inversions + (kind(name) == "inverter")))
-            elif kind(name) == "scan flop" and pin == "SI":
+            elif kind(name) == "scan flop" and pin == "SI" and not held_out(name):
                 found.append((name, inversions))
         if bit in netlist.port_of_bit:
             port, index, direction = netlist.port_of_bit[bit]
@@ -133,7 +140,8 @@ for index, bit in enumerate(netlist.port_bits("scan_in", CHECK)):
 
 # every flop on a chain
 flops = [name for name in cells if kind(name) in ("flop", "scan flop")]
-off_chain = [name for name in flops if name not in on_chain and name not in synchronizer]
+held = [name for name in flops if kind(name) == "scan flop" and held_out(name)]
+off_chain = [name for name in flops if name not in on_chain and name not in synchronizer and name not in held]
 other_sequential = Counter(cells[name]["type"] for name in cells
                            if cells[name]["type"] in sequential and kind(name) not in ("flop", "scan flop")
                            and not cells[name]["type"].startswith("ICG"))
@@ -153,7 +161,7 @@ for index, (length, parity, clocks) in sorted(chains.items()):
         problems.append(f"chain {index} holds {length} flops, more than {MAX_LENGTH}")
     if len(clocks) != 1 or next(iter(clocks)) not in ("core_clk", "fab_clk"):
         problems.append(f"chain {index} is not clocked by one clock port: {dict(clocks)}")
-print(f"scan flops on chains: {len(on_chain)}, synchronizer flops left out: {', '.join(synchronizer)}")
+print(f"scan flops on chains: {len(on_chain)}, synchronizer flops left out: {', '.join(synchronizer + held)}")
 
 for problem in problems:
     print(problem)
