@@ -130,7 +130,8 @@ proc insert_pad_cell {pin cell name} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # A Verilog netlist keeps instances and nets in one name space.
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   set upstream [$iterm getNet]
   $iterm disconnect
