@@ -163,18 +163,18 @@ flow-fail-cases: $(B)/1_synth.v $(B)/2_3_tapcell.odb
 early: $(CHECKED_ODB)
 	signoff run signoff/tpe.toml --early $(CHECKED_ODB) --out $(B)/signoff_early
 
-# CI: the flow through global placement and the checks on that database
+# CI: the flow through the power grid and the checks on that database
 flow-ci:
-	$(MAKE) global_place
-	$(MAKE) check-floorplan check-floorplan-bad flow-fail-cases early CHECKED_ODB=$(B)/3_1_global_place.odb
+	$(MAKE) pdn
+	$(MAKE) check-floorplan check-floorplan-bad flow-fail-cases early CHECKED_ODB=$(B)/2_4_pdn.odb
 
-# own checks on the placed database, and each check on its bad input
+# own checks on the floorplan's netlist, and each check on its bad input
 checks-ci:
 	$(MAKE) check-own-bad
-	$(MAKE) check-four-state check-read-path check-vt NETLIST=$(B)/3_1_global_place.odb
+	$(MAKE) check-four-state check-read-path check-vt NETLIST=$(B)/2_4_pdn.odb
 
 ci:
-	signoff run signoff/tpe.toml --only lock,design,bench,mutants --out $(B)/signoff_ci
+	signoff run signoff/tpe.toml --only lock,design,bench,mutants,coverage --out $(B)/signoff_ci
 	$(MAKE) flow-ci
 	$(MAKE) checks-ci
 
