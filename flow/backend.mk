@@ -42,7 +42,7 @@ groute: $(B)/5_1_global_route.odb
 
 # detailed route
 $(B)/5_2_detail_route.stamp: $(B)/5_1_global_route.odb FORCE
-	$(call stamp,routing,$(B)/5_1_global_route.odb $(CORNER_SCRIPTS) flow/scripts/detail_route.tcl)
+	$(call stamp,routing|detail,$(B)/5_1_global_route.odb $(CORNER_SCRIPTS) flow/scripts/detail_route.tcl)
 
 $(B)/5_2_detail_route.odb: $(B)/5_2_detail_route.stamp
 	$(call run,$(OPENROAD) flow/scripts/detail_route.tcl,5_2_detail_route)

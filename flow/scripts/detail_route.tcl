@@ -1,6 +1,7 @@
 # Detailed route, signals on M2 to M7
 source [file join [file dirname [info script]] corners.tcl]
 read_db $build/5_1_global_route.odb
+set_thread_count $detail_route_threads
 
 set drc_report $build/reports/detail_route_drc.rpt
 file mkdir $build/reports

@@ -6,7 +6,11 @@ read_sdc $sdc_file
 unset_case_analysis [get_ports {scan_en mbist_mode}]
 set_wire_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+# Capacity held back for detailed routing: a quarter on M2 and M3, where the
+# cells' pins are reached, and less above, where the first routes after the
+# tree left two single-track overflows (M4 and M6) at 24% overall use.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.15
 set_dont_use $dont_use
 
 # The route stops here on any overflow, and detailed routing is not tried.

@@ -10,8 +10,15 @@ set_dont_use $dont_use
 set_dont_use {TAPCELL* TIE*}
 
 # slew, capacitance, fanout and long wires
+# scan_en reaches every scan flop and clock gate (over 10,000 pins) and
+# mbist_mode every collar. The functional SDC holds them by case analysis,
+# under which repair_design leaves their nets unbuffered, so they are freed
+# for electrical repair and held again for timing repair.
+set test_controls [get_ports {scan_en mbist_mode test_mode}]
+unset_case_analysis $test_controls
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 $test_controls
 repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
 detailed_placement
