@@ -13,20 +13,38 @@ set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
 set_dont_use $dont_use
 
-# The route stops here on any overflow, and detailed routing is not tried.
+# The route stops on any overflow, and detailed routing is not tried.
 # The congested database and the map are kept for the floorplan's owner.
 set congestion_report $build/reports/5_1_global_route_congestion.rpt
 file mkdir $build/reports
-utl::teeStringBegin
-global_route -congestion_iterations 20 -congestion_report_file $congestion_report -allow_congestion -verbose
-set log [utl::teeStringEnd]
-if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
-  error "global_route printed no congestion total"
+proc route_globally {round} {
+  global build congestion_report
+  utl::teeStringBegin
+  global_route -congestion_iterations 20 -congestion_report_file $congestion_report -allow_congestion -verbose
+  set log [utl::teeStringEnd]
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
+    error "global_route printed no congestion total"
+  }
+  puts "global route, $round: overflow $overflow"
+  if {$overflow > 0} {
+    write_db $build/5_1_global_route_congested.odb
+    error "global route left an overflow of $overflow ($round); map in $congestion_report"
+  }
 }
-if {$overflow > 0} {
-  write_db $build/5_1_global_route_congested.odb
-  error "global route left an overflow of $overflow; map in $congestion_report"
-}
+route_globally "before repair"
+
+# repair on the global routes
+# The incremental route after repair has no rip-up rounds, and the first
+# one left congestion where resized cells and hold buffers went in, so the
+# whole design is routed again after repair.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_design
+repair_timing -setup -repair_tns 100
+repair_hold 10
+detailed_placement
+route_globally "after repair"
 
 # antennas
 # The kit's technology LEF states no antenna rules. Should it gain some, the
@@ -40,17 +58,6 @@ foreach layer [[ord::get_db_tech] getLayers] {
 if {$antenna_layers} {
   repair_antennas -iterations 5 -ratio_margin 30
 }
-
-# repair on the global routes, rerouting what it changes
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-repair_hold 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
 
 check_placement -verbose
 estimate_parasitics -global_routing
