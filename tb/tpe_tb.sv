@@ -1588,6 +1588,20 @@ module tpe_tb;
       ahb_expect(ADDRESS_COMMAND, 32'd0, {"COMMAND after fabric reset, ", when});
     endtask
 
+    // A pin pulse that exactly one clock edge samples low still gives one
+    // cycle of fabric reset, which clears the command registers.
+    task fabric_reset_one_edge();
+      ctx_t c;
+      c = make_context(QPS_RTS, 16'd500, 8'd50, 4'd2, 3'd2, 16'h1234);
+      write_stage(c);
+      @(posedge fab_clk);
+      #0.3 fab_rst_n = 1'b0;
+      @(posedge fab_clk);
+      #0.3 fab_rst_n = 1'b1;
+      repeat (6) @(posedge fab_clk);
+      check_cleared_registers("one sampled edge");
+    endtask
+
     task test_fab_reset();
       logic [31:0] counters[COUNTERS];
       logic [31:0] status;
@@ -1754,6 +1768,7 @@ module tpe_tb;
       query_qp(q3);
 
       finish_traffic();
+      fabric_reset_one_edge();
       query_traffic_set();
       finish_traffic();
       check_counters(counters);
