@@ -1602,6 +1602,50 @@ module tpe_tb;
       check_cleared_registers("one sampled edge");
     endtask
 
+    // COMMAND writes that a fabric reset cuts one fabric cycle after the
+    // request rises. The request is then high for at most three core edges,
+    // too short for the core to keep its copy, so the command must not run.
+    // The trials step through the phase of the two clocks until some of them
+    // put three core edges inside the request.
+    task cut_commands(input int qp);
+      ctx_t c;
+      int id;
+      int edges;
+      int three_edges;
+      longint first;
+      three_edges = 0;
+      /*verilator unroll_disable*/
+      for (int trial = 0; trial < 12 && three_edges < 3; trial++) begin
+        c = make_context(QPS_RTS, 16'd300 + 16'(trial), 8'd30, 4'd1, 3'd3, 16'hffff);
+        write_stage(c);
+        repeat (trial % 4) @(posedge fab_clk);
+
+        // the pin falls so that the logic enters reset right after the data phase
+        @(posedge fab_clk);
+        #0.3 fab_rst_n = 1'b0;
+        id = ahb_push(1'b1, ADDRESS_COMMAND, command_word(CMD_SETUP, qp, 4'd0));
+        repeat (3) @(posedge fab_clk);
+        first = core_cycle;
+        @(posedge fab_clk);
+        edges = int'(core_cycle - first);
+        if (edges == 3)
+          three_edges++;
+        ahb_wait(id);
+        if (ahb_result_error[id])
+          fail("COMMAND refused before the fabric reset reached the logic");
+
+        repeat (3) @(posedge fab_clk);
+        #0.3 fab_rst_n = 1'b1;
+        repeat (4) @(posedge fab_clk);
+        wait_not_busy();
+        check_cleared_registers("cut command");
+      end
+      note($sformatf("%0d cut commands saw three core edges", three_edges));
+      if (three_edges == 0)
+        fail("no cut command met three core edges");
+      query_qp(qp);
+    endtask
+
     task test_fab_reset();
       logic [31:0] counters[COUNTERS];
       logic [31:0] status;
@@ -1769,6 +1813,7 @@ module tpe_tb;
 
       finish_traffic();
       fabric_reset_one_edge();
+      cut_commands(8 * 45 + 5);
       query_traffic_set();
       finish_traffic();
       check_counters(counters);
