@@ -2358,9 +2358,11 @@ module tpe_tb;
       note($sformatf("receive port alone: %0d events in %0d cycles", rx_accepted - accepted_before,
                      last_rx_accept_cycle - first_cycle));
 
-      // a normal event, a dropped event at distance 1 to 4, then the next event 7 or more behind it
+      // a normal event, a dropped event at distance 1 to 5, then the next event 7 or more behind it
+      accepted_before = rx_accepted;
+      first_cycle = core_cycle;
       /*verilator unroll_disable*/
-      for (int distance = 1; distance <= 4; distance++)
+      for (int distance = 1; distance <= 5; distance++)
         for (int kind = 0; kind < 3; kind++)
           foreach (gap_choices[g]) begin
             rx_queue.push_back(next_request(qa));
@@ -2375,10 +2377,12 @@ module tpe_tb;
             rx_queue.push_back(next_request(filler_qp()));
           end
       wait_ports_idle();
+      note($sformatf("dropped events on the receive port: %0d events in %0d cycles", rx_accepted - accepted_before,
+                     last_rx_accept_cycle - first_cycle));
 
       // the same on the doorbell port alone
       /*verilator unroll_disable*/
-      for (int distance = 1; distance <= 4; distance++)
+      for (int distance = 1; distance <= 5; distance++)
         for (int kind = 0; kind < 2; kind++) begin
           db_queue.push_back(post_word(qd, 16'd1));
           /*verilator unroll_disable*/
