@@ -6,6 +6,7 @@ module tpe_tb;
   import tpe_pkg::*;
   import tpe_ref_model_pkg::*;
   import tpe_scoreboard_pkg::*;
+  import fakeram_upset_pkg::*;
 
   localparam int TRAFFIC_NONE = 0;
   localparam int TRAFFIC_MIXED = 1;
@@ -1240,6 +1241,48 @@ module tpe_tb;
         fail($sformatf("wb_parks %0d without contention", counters[CNT_WB_PARKS]));
     endtask
 
+    // A stored bit that changes after its last write must show in mbist_fail
+    // by the time mbist_done rises. Bit 0 of rows 0 and 255 of bank 7 changes
+    // in the middle of the last read element (33N to 41N cycles after the
+    // start), so only the last reads of the march can see it, whichever way
+    // that element runs.
+    task mbist_upset();
+      longint release_cycle;
+      longint done_cycles;
+      longint fail_cycle;
+      assert_core_reset();
+      cycles(10);
+      release_core_reset(release_cycle);
+      ready_low_until = FOREVER;
+      while (core_cycle - release_cycle < 37 * 256)
+        @(posedge core_clk);
+      if (mbist_done)
+        fail("mbist_done high 37N cycles into memory BIST");
+      upset_scope = "g_bank[7]";
+      upset_request = upset_request + 1;
+      cycles(2);
+      if (upset_taken != 2)
+        fail($sformatf("%0d context macros took the upset, the two of bank 7 expected", upset_taken));
+      fail_cycle = -1;
+      while (!mbist_done) begin
+        @(posedge core_clk);
+        if (mbist_fail && fail_cycle < 0)
+          fail_cycle = core_cycle - release_cycle;
+        if (core_cycle - release_cycle > 13000)
+          fail("mbist_done did not rise after the upset");
+      end
+      done_cycles = core_cycle - release_cycle;
+      note($sformatf("memory BIST with an upset in bank 7: mbist_fail at %0d cycles, mbist_done at %0d", fail_cycle,
+                     done_cycles));
+      if (done_cycles > 12000)
+        fail($sformatf("memory BIST took %0d cycles, the bound is 12000", done_cycles));
+      repeat (300) begin
+        if (!mbist_done || !mbist_fail)
+          fail($sformatf("after memory BIST with an upset: mbist_done %0d mbist_fail %0d", mbist_done, mbist_fail));
+        @(posedge core_clk);
+      end
+    endtask
+
     // memory BIST from reset, then normal operation after a second reset
     task test_mbist();
       logic [31:0] status;
@@ -1276,6 +1319,7 @@ module tpe_tb;
           fail($sformatf("after memory BIST: mbist_done %0d mbist_fail %0d", mbist_done, mbist_fail));
         @(posedge core_clk);
       end
+      mbist_upset();
 
       assert_core_reset();
       repeat (4) begin
