@@ -6,6 +6,7 @@ module tpe_tb;
   import tpe_pkg::*;
   import tpe_ref_model_pkg::*;
   import tpe_scoreboard_pkg::*;
+  import fakeram_upset_pkg::*;
 
   localparam int TRAFFIC_NONE = 0;
   localparam int TRAFFIC_MIXED = 1;
@@ -1240,6 +1241,48 @@ module tpe_tb;
         fail($sformatf("wb_parks %0d without contention", counters[CNT_WB_PARKS]));
     endtask
 
+    // A stored bit that changes after its last write must show in mbist_fail
+    // by the time mbist_done rises. Bit 0 of rows 0 and 255 of bank 7 changes
+    // in the middle of the last read element (33N to 41N cycles after the
+    // start), so only the last reads of the march can see it, whichever way
+    // that element runs.
+    task mbist_upset();
+      longint release_cycle;
+      longint done_cycles;
+      longint fail_cycle;
+      assert_core_reset();
+      cycles(10);
+      release_core_reset(release_cycle);
+      ready_low_until = FOREVER;
+      while (core_cycle - release_cycle < 37 * 256)
+        @(posedge core_clk);
+      if (mbist_done)
+        fail("mbist_done high 37N cycles into memory BIST");
+      upset_scope = "g_bank[7]";
+      upset_request = upset_request + 1;
+      cycles(2);
+      if (upset_taken != 2)
+        fail($sformatf("%0d context macros took the upset, the two of bank 7 expected", upset_taken));
+      fail_cycle = -1;
+      while (!mbist_done) begin
+        @(posedge core_clk);
+        if (mbist_fail && fail_cycle < 0)
+          fail_cycle = core_cycle - release_cycle;
+        if (core_cycle - release_cycle > 13000)
+          fail("mbist_done did not rise after the upset");
+      end
+      done_cycles = core_cycle - release_cycle;
+      note($sformatf("memory BIST with an upset in bank 7: mbist_fail at %0d cycles, mbist_done at %0d", fail_cycle,
+                     done_cycles));
+      if (done_cycles > 12000)
+        fail($sformatf("memory BIST took %0d cycles, the bound is 12000", done_cycles));
+      repeat (300) begin
+        if (!mbist_done || !mbist_fail)
+          fail($sformatf("after memory BIST with an upset: mbist_done %0d mbist_fail %0d", mbist_done, mbist_fail));
+        @(posedge core_clk);
+      end
+    endtask
+
     // memory BIST from reset, then normal operation after a second reset
     task test_mbist();
       logic [31:0] status;
@@ -1276,6 +1319,7 @@ module tpe_tb;
           fail($sformatf("after memory BIST: mbist_done %0d mbist_fail %0d", mbist_done, mbist_fail));
         @(posedge core_clk);
       end
+      mbist_upset();
 
       assert_core_reset();
       repeat (4) begin
@@ -1588,6 +1632,64 @@ module tpe_tb;
       ahb_expect(ADDRESS_COMMAND, 32'd0, {"COMMAND after fabric reset, ", when});
     endtask
 
+    // A pin pulse that exactly one clock edge samples low still gives one
+    // cycle of fabric reset, which clears the command registers.
+    task fabric_reset_one_edge();
+      ctx_t c;
+      c = make_context(QPS_RTS, 16'd500, 8'd50, 4'd2, 3'd2, 16'h1234);
+      write_stage(c);
+      @(posedge fab_clk);
+      #0.3 fab_rst_n = 1'b0;
+      @(posedge fab_clk);
+      #0.3 fab_rst_n = 1'b1;
+      repeat (6) @(posedge fab_clk);
+      check_cleared_registers("one sampled edge");
+    endtask
+
+    // COMMAND writes that a fabric reset cuts one fabric cycle after the
+    // request rises. The request is then high for at most three core edges,
+    // too short for the core to keep its copy, so the command must not run.
+    // The trials step through the phase of the two clocks until some of them
+    // put three core edges inside the request.
+    task cut_commands(input int qp);
+      ctx_t c;
+      int id;
+      int edges;
+      int three_edges;
+      longint first;
+      three_edges = 0;
+      /*verilator unroll_disable*/
+      for (int trial = 0; trial < 12 && three_edges < 3; trial++) begin
+        c = make_context(QPS_RTS, 16'd300 + 16'(trial), 8'd30, 4'd1, 3'd3, 16'hffff);
+        write_stage(c);
+        repeat (trial % 4) @(posedge fab_clk);
+
+        // the pin falls so that the logic enters reset right after the data phase
+        @(posedge fab_clk);
+        #0.3 fab_rst_n = 1'b0;
+        id = ahb_push(1'b1, ADDRESS_COMMAND, command_word(CMD_SETUP, qp, 4'd0));
+        repeat (3) @(posedge fab_clk);
+        first = core_cycle;
+        @(posedge fab_clk);
+        edges = int'(core_cycle - first);
+        if (edges == 3)
+          three_edges++;
+        ahb_wait(id);
+        if (ahb_result_error[id])
+          fail("COMMAND refused before the fabric reset reached the logic");
+
+        repeat (3) @(posedge fab_clk);
+        #0.3 fab_rst_n = 1'b1;
+        repeat (4) @(posedge fab_clk);
+        wait_not_busy();
+        check_cleared_registers("cut command");
+      end
+      note($sformatf("%0d cut commands saw three core edges", three_edges));
+      if (three_edges == 0)
+        fail("no cut command met three core edges");
+      query_qp(qp);
+    endtask
+
     task test_fab_reset();
       logic [31:0] counters[COUNTERS];
       logic [31:0] status;
@@ -1754,6 +1856,8 @@ module tpe_tb;
       query_qp(q3);
 
       finish_traffic();
+      fabric_reset_one_edge();
+      cut_commands(8 * 45 + 5);
       query_traffic_set();
       finish_traffic();
       check_counters(counters);
@@ -2298,9 +2402,11 @@ module tpe_tb;
       note($sformatf("receive port alone: %0d events in %0d cycles", rx_accepted - accepted_before,
                      last_rx_accept_cycle - first_cycle));
 
-      // a normal event, a dropped event at distance 1 to 4, then the next event 7 or more behind it
+      // a normal event, a dropped event at distance 1 to 5, then the next event 7 or more behind it
+      accepted_before = rx_accepted;
+      first_cycle = core_cycle;
       /*verilator unroll_disable*/
-      for (int distance = 1; distance <= 4; distance++)
+      for (int distance = 1; distance <= 5; distance++)
         for (int kind = 0; kind < 3; kind++)
           foreach (gap_choices[g]) begin
             rx_queue.push_back(next_request(qa));
@@ -2315,10 +2421,12 @@ module tpe_tb;
             rx_queue.push_back(next_request(filler_qp()));
           end
       wait_ports_idle();
+      note($sformatf("dropped events on the receive port: %0d events in %0d cycles", rx_accepted - accepted_before,
+                     last_rx_accept_cycle - first_cycle));
 
       // the same on the doorbell port alone
       /*verilator unroll_disable*/
-      for (int distance = 1; distance <= 4; distance++)
+      for (int distance = 1; distance <= 5; distance++)
         for (int kind = 0; kind < 2; kind++) begin
           db_queue.push_back(post_word(qd, 16'd1));
           /*verilator unroll_disable*/
