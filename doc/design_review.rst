@@ -71,7 +71,7 @@ not meet them.
      - serious
      - The write enable depends only on the elimination flag. The last event
        of a run always writes the context it holds.
-     - hazards (a normal event, then a dropped one at distance 1 to 4, then an
+     - hazards (a normal event, then a dropped one at distance 1 to 5, then an
        event on the QP 7, 8 or 10 behind)
    * - R5
      - Command C1 is in the core when a fabric reset pulses. The first access
