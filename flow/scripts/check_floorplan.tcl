@@ -94,6 +94,31 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {[llength $macros] == 20}] "macro count" "[llength $macros] macros, plan 20"
 
+# macro pins on the M4 and M5 tracks
+proc track_grid {layer_name axis} {
+  set grid [$::block findTrackGrid [$::tech findLayer $layer_name]]
+  set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+  return [list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]]
+}
+set pin_rows [track_grid M4 y]
+set pin_columns [track_grid M5 x]
+set off_track {}
+set macro_pins 0
+foreach inst $macros {
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+    incr macro_pins
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {($x - [lindex $pin_columns 0]) % [lindex $pin_columns 1] || ($y - [lindex $pin_rows 0]) % [lindex $pin_rows 1]} {
+      lappend off_track "[$inst getName]/[[$pin getMTerm] getName]"
+    }
+  }
+}
+verdict [expr {$macro_pins > 0 && [llength $off_track] == 0}] "macro pins on tracks" \
+  "[llength $off_track] of $macro_pins macro signal pins off the M4 and M5 tracks [lrange $off_track 0 2]"
+
 # each local read mux pair shares one channel column
 set columns [dict create]
 foreach inst $macros {

@@ -2,13 +2,12 @@
 source [file join [file dirname [info script]] corners.tcl]
 read_db $build/5_1_global_route.odb
 set_thread_count $detail_route_threads
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 set drc_report $build/reports/detail_route_drc.rpt
 file mkdir $build/reports
 utl::teeStringBegin
 detailed_route \
-  -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers 1] \
   -output_drc $drc_report \
   -droute_end_iter 64 \
   -or_seed 1 \

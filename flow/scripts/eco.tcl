@@ -97,8 +97,6 @@ puts "ECO: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
 detailed_route \
-  -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers 1] \
   -output_drc $build/reports/eco_drc.rpt \
   -droute_end_iter 64 \
   -or_seed 1 \

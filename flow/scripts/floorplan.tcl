@@ -91,6 +91,44 @@ if {[llength $placed] != 20} {
   error "placed [llength $placed] macros, the plan has 20"
 }
 
+# macro pins on tracks
+# The macros' pins are 24 nm squares on M4 at the macro's edge. The router
+# reaches them only where an M4 track runs through the centre and an M5 track
+# crosses it, so each macro moves by less than a track pitch until its pins
+# sit on both grids, moving towards the core's centre so that stacked macros
+# move together. A mirrored copy needs another offset than an upright one.
+proc track_grid {layer_name axis} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+  return [list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]]
+}
+proc off_track {position grid} {
+  lassign $grid origin step
+  return [expr {($position - $origin) % $step}]
+}
+set pin_rows [track_grid M4 y]
+set pin_columns [track_grid M5 x]
+foreach inst $placed {
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] in {SIGNAL CLOCK}} break
+  }
+  set box [$pin getBBox]
+  set dx [off_track [expr {([$box xMin] + [$box xMax]) / 2}] $pin_columns]
+  set dy [off_track [expr {([$box yMin] + [$box yMax]) / 2}] $pin_rows]
+  lassign [$inst getLocation] x y
+  set inside [$inst getBBox]
+  if {$dx && [$inside xMin] + [$inside xMax] < [$core xMin] + [$core xMax]} {
+    set dx [expr {$dx - [lindex $pin_columns 1]}]
+  }
+  if {$dy && [$inside yMin] + [$inside yMax] < [$core yMin] + [$core yMax]} {
+    set dy [expr {$dy - [lindex $pin_rows 1]}]
+  }
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x - $dx}] [expr {$y - $dy}]
+  $inst setPlacementStatus FIRM
+}
+
 # Every macro lies in the core, on the site grid and clear of the others.
 foreach inst $placed {
   set box [$inst getBBox]
