@@ -8,9 +8,6 @@ CORNER_SCRIPTS := flow/scripts/corners.tcl
 ECO ?= 0
 FINAL_SOURCE := $(if $(filter 1,$(ECO)),5_4_eco,5_3_fill)
 
-# Parasitics that an earlier sign-off run extracted, read by the ECO stage when present.
-SIGNOFF_PARASITICS ?= build/signoff/parasitics
-
 .PHONY: stitch cts groute droute fill final eco views
 
 # scan chains, stitched by placement
@@ -58,12 +55,15 @@ $(B)/5_3_fill.odb: $(B)/5_3_fill.stamp
 
 fill: $(B)/5_3_fill.odb
 
-# ECO on the filled database, with sign-off's parasitics where they exist
-$(B)/5_4_eco.stamp: $(B)/5_3_fill.odb FORCE
-	$(call stamp,synthesis|routing,$(B)/5_3_fill.odb $(CORNER_SCRIPTS) flow/scripts/eco.tcl $(CONSTRAINTS) $(wildcard $(SIGNOFF_PARASITICS)/*.spef))
+# ECO on the filled database
+$(B)/5_3_fill.spef: $(B)/5_3_fill.odb flow/scripts/extract.tcl
+	$(call run,env EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/scripts/extract.tcl,5_3_extract)
+
+$(B)/5_4_eco.stamp: $(B)/5_3_fill.odb $(B)/5_3_fill.spef FORCE
+	$(call stamp,synthesis|routing|detail,$(B)/5_3_fill.odb $(B)/5_3_fill.spef $(CORNER_SCRIPTS) flow/scripts/eco.tcl $(CONSTRAINTS))
 
 $(B)/5_4_eco.odb: $(B)/5_4_eco.stamp
-	$(call run,env SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(OPENROAD) flow/scripts/eco.tcl,5_4_eco)
+	$(call run,$(OPENROAD) flow/scripts/eco.tcl,5_4_eco)
 
 eco: $(B)/5_4_eco.odb
 

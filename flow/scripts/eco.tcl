@@ -1,4 +1,4 @@
-# ECO on the filled database: repair against sign-off's parasitics, reroute what changed
+# ECO on the filled database: repair on extracted parasitics, reroute what changed
 source [file join [file dirname [info script]] corners.tcl]
 read_db $build/5_3_fill.odb
 set ::clock_tree_built 1
@@ -11,32 +11,9 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # parasitics
-# Sign-off's SPEF for each corner where an earlier run left it, else our own
-# extraction with the kit's single set of rules.
-set spef_dir $::env(SIGNOFF_PARASITICS)
-set spefs [dict create]
-foreach {corner patterns} {slow {*SS*.spef *slow*.spef} fast {*FF*.spef *fast*.spef}} {
-  foreach pattern $patterns {
-    set found [glob -nocomplain -directory $spef_dir $pattern]
-    if {[llength $found] == 1} {
-      dict set spefs $corner [lindex $found 0]
-      break
-    }
-  }
-}
-if {[dict size $spefs] == 2} {
-  dict for {corner spef} $spefs {
-    puts "$corner parasitics from $spef"
-    read_spef -corner $corner $spef
-  }
-} else {
-  puts "no sign-off parasitics in $spef_dir: extracting"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/5_4_eco_before.spef
-  read_spef -corner slow $build/5_4_eco_before.spef
-  read_spef -corner fast $build/5_4_eco_before.spef
-}
+# The kit has one set of extraction rules, so both corners read one SPEF.
+read_spef -corner slow $build/5_3_fill.spef
+read_spef -corner fast $build/5_3_fill.spef
 report_corners "before the ECO"
 
 # Pins and places of every net, to find the ones that the repair touches.
@@ -61,7 +38,10 @@ foreach inst [$block getInsts] {
   dict set kept [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
+# The incremental route has no rip-up rounds of its own. A little congestion
+# where the repair adds cells is left to the detailed router, which resolves
+# it or reports the markers that the routing check then sees.
+global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -repair_tns 100
 repair_hold 10
@@ -94,8 +74,9 @@ dict for {name pins} $after {
   incr rerouted
 }
 puts "ECO: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
 
+set_thread_count $detail_route_threads
 detailed_route \
   -output_drc $build/reports/eco_drc.rpt \
   -droute_end_iter 64 \
