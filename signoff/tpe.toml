@@ -2,6 +2,10 @@
 include = "signoff/tpe.limits.toml"
 design = "design.json"
 
+# Flat at about 55,000 cells after routing, the gate simulations and the
+# decks take several times a small block's time.
+patience = 3
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"

@@ -71,13 +71,20 @@ Open, in signoff/pending where sign-off judges them:
   first synthesis.
 - RTL freeze has not been declared.
 
-Known weaknesses are listed in doc/design_review.rst and in the run records:
-the write-buffer replace lets another entry of the bank drain in the same cycle,
-which the pipeline model does not allow; no bench run drops an event at
-distance 5 behind a normal one (R4 names 1 to 5, the bench covers 1 to 4);
-`mbist_fail` is never raised by the bench, since no macro model can be made
-faulty from the bench; bank 7's BIST write relies on the macro returning the
-old word in a read-write cycle.
+Known weaknesses are listed in doc/design_review.rst and in the run records.
+The write-buffer replace lets another entry of the bank drain in the same cycle,
+which the pipeline model does not allow. Bank 7's BIST write relies on the
+macro returning the old word in a read-write cycle. No run drops a timeout
+event at distance 5 behind a normal one (receive and doorbell events are
+dropped at distances 1 to 5). Of the 30 mutants that sign-off draws over all
+modules, 4 survive: bit 14 of counter 9 (it needs 16,384 retry exhaustions,
+about 10 s more simulation, so no run reaches it) and three that we argue are
+equivalent (a bank 6 read that also writes the row it reads, timer macro 2's
+entry 1 clock gate on the inverted clock, and the BIST bank counter during the
+first write element). Of the 20 control mutants, one survives, BIST reads of
+the timer macros outside their read elements, also argued equivalent.
+These arguments are
+reasoned from the design's invariants and are not proved by a tool.
 
 ## Layout of the repository
 
@@ -102,14 +109,13 @@ signed off. `make model` also needs Debian's `rumur`.
 
 ## Commands
 
-The test command, which CI runs (about 30 minutes on this machine, over the
-20 minutes we aim at, mostly global placement):
+The test command, which CI runs (about 14 minutes on this machine):
 
     make ci
 
 | Target | What it does |
 |---|---|
-| `make ci` | `signoff run --only lock,design,bench,mutants`; the flow through global placement, which stops on an unconstrained port, an unmatched constraint, an illegal macro or an unfed supply; the floorplan and scan target check and its failing case; `signoff run --early` on the placed database; the own checks on it and each check's failing case |
+| `make ci` | `signoff run --only lock,design,bench,mutants,coverage`; the flow through the power grid, which stops on an unconstrained port, an unmatched constraint, an illegal macro or an unfed supply; the floorplan and scan target check and its failing case; `signoff run --early` on the power-grid database; the own checks on it and each check's failing case |
 | `make place report image` | synthesis to the placed database under build/flow, timing per mode, the picture |
 | `make congestion` | a global-route probe of the placed design with congestion maps |
 | `make model` | both protocol models and the variants that must fail |
