@@ -9,20 +9,23 @@ the total of a global route stopped after five rip-up rounds (three for the
 first run). Area is OpenROAD's design area after placement, standard cells and
 the 25,281 um2 of macros together.
 
-==========  ===============================  ==========  =======  ==========  =======  ========  =====  ========
-Date        Run                              Stage       WNS ps   TNS ps      Hold ps  Overflow  DRC    Area um2
-==========  ===============================  ==========  =======  ==========  =======  ========  =====  ========
-2026-12-20  first placement                  placement   +20.3    0           n/a      5,031     n/a    33,277
-2026-12-20  A: bank pairs in one column      placement   +11.9    0           n/a      1,435     n/a    33,325
-2026-12-20  B: timer stacks at east edge     placement   +9.7     0           n/a      854       n/a    33,397
-2026-12-20  C: B, local read mux kept        placement   +3.2     0           n/a      48        n/a    33,415
-2026-12-20  first clock tree (on first run)  clock tree  -159.9   -78,430     -132.9   n/a       n/a    n/a
-2026-12-20  port registers, pair mux kept    placement   +4.9     0           n/a      31        n/a    33,400
-2026-12-20  clock tree with branch padding   global rt.  -1.7     -7.5        +4.4     2         n/a    n/a
-==========  ===============================  ==========  =======  ==========  =======  ========  =====  ========
+==========  ===============================  ==========  =======  ==========  =======  ========  ======  ========
+Date        Run                              Stage       WNS ps   TNS ps      Hold ps  Overflow  DRC     Area um2
+==========  ===============================  ==========  =======  ==========  =======  ========  ======  ========
+2026-12-20  first placement                  placement   +20.3    0           n/a      5,031     n/a     33,277
+2026-12-20  A: bank pairs in one column      placement   +11.9    0           n/a      1,435     n/a     33,325
+2026-12-20  B: timer stacks at east edge     placement   +9.7     0           n/a      854       n/a     33,397
+2026-12-20  C: B, local read mux kept        placement   +3.2     0           n/a      48        n/a     33,415
+2026-12-20  first clock tree (on first run)  clock tree  -159.9   -78,430     -132.9   n/a       n/a     n/a
+2026-12-20  port registers, pair mux kept    placement   +4.9     0           n/a      31        n/a     33,400
+2026-12-20  clock tree with branch padding   global rt.  -1.7     -7.5        +4.4     2         n/a     n/a
+2026-12-21  macro pins on tracks             global rt.  -67.1    -1,415.9    +4.6     0         25,278  n/a
+==========  ===============================  ==========  =======  ==========  =======  ========  ======  ========
 
-Hold is not meaningful before the clock tree and is left out there. The first
-clock tree row is before repair, whose first attempt did not converge in 17
+Hold is not meaningful before the clock tree and is left out there. The DRC
+column of the last row is the detailed router's count after its first pass,
+and the overflow there is that of a full global route with 20 rip-up rounds.
+The first clock tree row is before repair, whose first attempt did not converge in 17
 minutes and was stopped. The second is after setup and hold repair at both
 corners, with the worse corner's hold.
 
@@ -34,3 +37,4 @@ Records:
   pair mux".
 * "Clock tree: gated branches and macro clocks".
 * "Clock tree with branch padding on the current placement".
+* "First routing: macro pins on tracks, global route repaired twice".

@@ -18,31 +18,33 @@ them, coloured by unit.
 
 ## Targets and results
 
-The design is **not signed off**. It has been taken through placement, a first
-clock tree with repair and a global route with 2 overflows left; detailed
-routing and the full `signoff run` are still open. Figures come from commit 8d949a6 (RTL, flow and bench), the clock tree
-from commit 236bd7f; the run records under runs/ give
-each run. Timing figures at placement use ideal clocks, estimated wires and the
-typical-only SRAM view, so they are estimates.
+The design is **not signed off**. It has been taken through the clock tree,
+global routing with no overflow and the first passes of detailed routing; the
+final database, GDS and the full `signoff run` are still open. Figures come
+from commit 08354e9 (RTL, flow and bench; the flow figures from a clean build
+of that commit) unless the table says otherwise, and the run records under
+runs/ give each run. Every timing figure rests on the typical-only SRAM view
+and estimated or globally routed wires, so all of them are estimates.
 
 | Target (requirements, item 4 and exit criteria) | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns | WNS +4.9 ps, TNS 0 at placement (func and mbist) | runs/2026-12-20-port-registers.rst |
-| Fabric clock | 2.5 ns | met at placement | same run, reports/tpe_func.place.rpt |
-| Scan shift | 10 ns | WNS +786.9 ps at placement | same run |
-| Hold, also at FF | 0 | +9.3 ps at SS, +4.4 ps at FF after the clock tree and its repair, before routing | runs/2026-12-20-clock-tree-placed.rst |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns | setup WNS -67.1 ps, TNS -1,415.9 ps at global route (func) | runs/2026-12-21-first-routing.rst |
+| Fabric clock | 2.5 ns | WNS +104.2 ps at global route | same run |
+| Scan shift | 10 ns | WNS +786.9 ps at placement (commit 8d949a6) | runs/2026-12-20-port-registers.rst |
+| Hold, also at FF | 0 | +4.6 ps at global route; +12.2 ps at SS and +9.6 ps at FF after the clock tree's repair | runs/2026-12-21-first-routing.rst |
 | Port budgets, uncertainty, modes | as the locked limits | constraints pass `signoff run --early` in all three modes | CI |
 | Events per kcycle | at least 1,000 | 1,000 | bench run workload, `signoff --only bench` |
 | Response latency | at most 8 cycles | 7 | bench run latency |
 | MBIST of all 20 macros | at most 12,000 cycles | 10,505 on RTL; routed netlist not yet | bench run mbist |
-| SLVT share | at most 32% | 3.9% of cells at placement | reports/tpe_func.place.rpt |
-| Outline | 1.6:1 at 53% | 315.360 x 197.100 um die, 53.0% start | flow/settings.tcl, check_floorplan |
+| SLVT share | at most 32% | 7.8% of cells on the power-grid database | CI, checks/vt_mix.sh |
+| Outline | 1.6:1 at 53% | 315.360 x 197.100 um die (62,157 um2), 53.2% at the floorplan | flow/settings.tcl, check_floorplan |
 | Pin edges and layers | as specified; signals M1 to M7 | held by check_floorplan | CI |
-| Global route | no overflow | 2 overflows after the clock tree and 20 rip-up rounds (31 at placement after five) | runs/2026-12-20-clock-tree-placed.rst |
+| Global route | no overflow | 0 overflow, 21.5% of capacity, before and after repair | runs/2026-12-21-first-routing.rst |
+| Detailed route | no violation | 25,278 after the first pass, not finished | runs/2026-12-21-first-routing.rst |
 | Static IR drop | 3% per rail | not analysed yet | open |
-| Scan chains | at most 16 of at most 650 | 16 chains, at most 633 flops, in a trial of the stitching stage | open in the flow |
-| No test logic between macro read data and first flop | none | none on the synthesized and placed netlists, at most 5 levels | checks/read_path.sh |
-| Mutants | 85% of 30, 70% of 20 more | 86.7% and 85% | `signoff --only mutants` |
+| Scan chains | at most 16 of at most 650 | 16 chains, at most 635 flops, 10,060 in all (make stitch) | build/flow/reports/scan_chains.rpt |
+| No test logic between macro read data and first flop | none | none on the power-grid database, at most 4 levels | CI, checks/read_path.sh |
+| Mutants | 85% of 30, 70% of 20 more | 86.7% and 95% | `signoff --only mutants`, CI |
 
 ## Status
 
@@ -50,26 +52,32 @@ Closed:
 - Specification, interface, design review table and protocol models (Rumur,
   `make model`), with the six cases of the second review fixed in the design.
 - The full RTL at `WB_DEPTH` 6 and its self-checking bench: all twelve runs
-  pass, and sign-off's lock, design, bench and mutant checks pass.
-- Constraints by mode and the flow through placement on the designed
-  floorplan, with timing met at placement and the global-route overflow down
-  from 5,031 to 31.
+  pass, and sign-off's lock, design, bench, coverage and mutant checks pass.
+- Constraints by mode, and the flow from synthesis through scan stitching, the
+  clock trees and global routing, which ends with no overflow. Macro pins sit
+  on the routing tracks, which check_floorplan holds.
 
 Open, in signoff/pending where sign-off judges them:
-- Clock tree: branch padding and repair give setup WNS -1.7 ps (TNS -7.5 ps)
-  at SS and positive hold at both corners before routing, but core_clk skew is
-  138 ps at SS and the macros lead the flops by 34 to 71 ps instead of about
-  50 (R9).
-- Detailed routing, the final database, GDS, the hand-off views and the full
-  `signoff run` in every mode; static IR drop; hold at FF; MBIST and the scan
-  shift simulation on the routed netlist.
-- Scan stitching is a flow stage (`make stitch`) but is not yet part of the
-  placed database that CI checks.
+- Detailed routing is too slow to finish: its first pass took 48 minutes on 10
+  threads and left 25,278 violations, most of them on M2 and M3, while M7
+  carries under 2% of the wire. More capacity held back on M2 and M3 at global
+  route is the next run.
+- Timing at global route misses by 67 ps at SS. The packet builder's port
+  register gate takes `pb_ready` within the cycle against a gate clocked 272 ps
+  ahead of the mean register, so its enable cannot meet its setup. The port
+  register needs an RTL change, and the completion queue has the same structure.
+- Clock tree: `core_clk` skew is 190 ps at SS, an `rx_` port register is
+  clocked 66 ps before the mean register that the port budgets count from, and
+  the macros lead the flops by 32 to 71 ps instead of about 50 (R9).
+- The final database, GDS, the hand-off views, the ECO stage's first run and
+  the full `signoff run` in every mode; static IR drop; MBIST, the scan shift
+  and the four-state simulation on the routed netlist.
 - The cell count is 49,610, 3.4% over the planned 48,000: duplicated selects,
   registered write-buffer decisions and the kept pair mux came with the timing
   and congestion fixes. `WB_DEPTH` stays at 6, the value nearest 48,000 at the
   first synthesis.
-- RTL freeze has not been declared.
+- RTL freeze has not been declared, since the port register change above is
+  still to come.
 
 Known weaknesses are listed in doc/design_review.rst and in the run records.
 The write-buffer replace lets another entry of the bank drain in the same cycle,
