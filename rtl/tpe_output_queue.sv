@@ -81,17 +81,32 @@ module tpe_output_queue #(
   end
 
   // port register
-  logic port_clk;
+  // The port register is gated in eight slices with a gate each, so every
+  // gate drives a short branch and its clock arrives late enough for the
+  // enable, which comes from the ready input.
+  localparam int PORT_SLICES = 8;
+  localparam int SLICE_W = WIDTH / PORT_SLICES;
 
-  tpe_clock_gate u_port_gate (
-    .clk(clk),
-    .enable(port_load),
-    .test_enable(scan_en),
-    .gated_clk(port_clk)
-  );
+  logic [WIDTH-1:0] port_next;
 
-  always_ff @(posedge port_clk) begin
-    port_data <= take_fifo ? fifo_data[read_pointer] : push_data;
+  assign port_next = take_fifo ? fifo_data[read_pointer] : push_data;
+
+  for (genvar slice = 0; slice < PORT_SLICES; slice++) begin : g_port_slice
+    logic gated_clk;
+    logic [SLICE_W-1:0] data_q;
+
+    tpe_clock_gate u_gate (
+      .clk(clk),
+      .enable(port_load),
+      .test_enable(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      data_q <= port_next[slice*SLICE_W +: SLICE_W];
+    end
+
+    assign port_data[slice*SLICE_W +: SLICE_W] = data_q;
   end
 
   always_ff @(posedge clk) begin
