@@ -554,7 +554,10 @@ Clock tree
 Both clocks enter on the south edge. The core tree drives about 9,000 flops
 and the 20 macros. The fabric tree is small and stays in the south centre.
 Clock gates sit at the leaves, one per register of 32 bits or more that shares
-a load enable.
+a load enable. The output queues' port registers are the exception: their
+enable comes from the ready input within the cycle, so each is gated in eight
+slices with a gate each. One gate over all 192 bits sat so early in the tree
+that the enable missed the gate's setup by about 55 ps at SS.
 
 The macros hang on the core tree about 50 ps ahead of the flops (estimate). At
 the fast corner a scan flop and a collar mux give about 43 ps of data delay,

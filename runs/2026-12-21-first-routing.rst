@@ -67,6 +67,37 @@ against a gate whose clock pin is 272 ps ahead of the mean register and whose
 setup is 94 ps. The second needs an RTL change: the port register's enable
 must not depend on ``pb_ready`` within the cycle.
 
+Port register gates
+-------------------
+
+Each output queue clocked its whole port register (192 bits for the packet
+builder, 128 for completions) through one clock gate, whose enable depends on
+the ready input within the cycle. One gate of 192 flops needs a deep subtree
+below it, so its clock pin arrived at 251.5 ps while the mean register arrived
+at about 511 ps, and with 94 ps of gate setup the enable could not make it.
+The RTL now gates the port register in eight slices on the same enable
+(commit dc8454a), which puts each gate late in the tree. The port function is
+unchanged, and ICGx2 cells go from 103 to 117 after synthesis.
+
+The clock tree stage of both versions, with 4 threads (the enable slacks from
+an OpenROAD report on 4_1_cts.odb, which reads about 2 ps worse than the
+stage's own log):
+
+==================================  ===============  ===============
+Figure                              one gate         eight gates
+==================================  ===============  ===============
+Setup WNS / TNS after repair, SS    -57.7 / -229.6   -2.9 / -5.6
+Hold after repair, SS / FF          +12.2 / +9.6     +13.7 / +5.9
+core_clk skew, SS / FF              190.1 / 107.2    191.0 / 114.3
+pb port gate enable slack           -60.4            +39.2
+pb port gate clock arrival          251.5            374.2
+cq port gate enable slack           +46.2            +66.6
+==================================  ===============  ===============
+
+The worst setup path after repair is now an ``rx_`` input register
+(``u_rx_if.u_buffer.entry_data``, -2.9 ps). The frozen RTL has not yet been
+routed, so the rest of this record is on the one-gate version.
+
 Detailed route
 --------------
 

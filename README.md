@@ -7,7 +7,7 @@ credits, ACK coalescing and retry state, and sends ACK, NAK, SEND and
 retransmit requests to the packet builder and completions to the host. It
 issues one event per cycle at 900 MHz, back-to-back events on one queue pair
 included. The block is built flat in ASAP7 from SystemVerilog with our own
-Yosys and OpenROAD scripts, one per stage, driven by make: 49,610 cells after
+Yosys and OpenROAD scripts, one per stage, driven by make: 49,592 cells after
 synthesis and 20 SRAM macros.
 
 ![placed layout](runs/layout_place.png)
@@ -20,18 +20,19 @@ them, coloured by unit.
 
 The design is **not signed off**. It has been taken through the clock tree,
 global routing with no overflow and the first passes of detailed routing; the
-final database, GDS and the full `signoff run` are still open. Figures come
-from commit 08354e9 (RTL, flow and bench; the flow figures from a clean build
-of that commit) unless the table says otherwise, and the run records under
-runs/ give each run. Every timing figure rests on the typical-only SRAM view
+final database, GDS and the full `signoff run` are still open. The RTL is
+frozen at commit f94725d. Flow figures come from a clean build of commit
+08354e9, whose RTL differs only in the output queues' port register gates,
+and the clock tree figures of the frozen RTL from commit dc8454a, unless the
+table says otherwise. The run records under runs/ give each run. Every timing figure rests on the typical-only SRAM view
 and estimated or globally routed wires, so all of them are estimates.
 
 | Target (requirements, item 4 and exit criteria) | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns | setup WNS -67.1 ps, TNS -1,415.9 ps at global route (func) | runs/2026-12-21-first-routing.rst |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns | frozen RTL: setup WNS -2.9 ps, TNS -5.6 ps after the clock tree's repair; before the port gate change, -67.1 ps and -1,415.9 ps at global route (func) | runs/2026-12-21-first-routing.rst |
 | Fabric clock | 2.5 ns | WNS +104.2 ps at global route | same run |
 | Scan shift | 10 ns | WNS +786.9 ps at placement (commit 8d949a6) | runs/2026-12-20-port-registers.rst |
-| Hold, also at FF | 0 | +4.6 ps at global route; +12.2 ps at SS and +9.6 ps at FF after the clock tree's repair | runs/2026-12-21-first-routing.rst |
+| Hold, also at FF | 0 | frozen RTL: +13.7 ps at SS and +5.9 ps at FF after the clock tree's repair; +4.6 ps at global route before the change | runs/2026-12-21-first-routing.rst |
 | Port budgets, uncertainty, modes | as the locked limits | constraints pass `signoff run --early` in all three modes | CI |
 | Events per kcycle | at least 1,000 | 1,000 | bench run workload, `signoff --only bench` |
 | Response latency | at most 8 cycles | 7 | bench run latency |
@@ -57,27 +58,34 @@ Closed:
   clock trees and global routing, which ends with no overflow. Macro pins sit
   on the routing tracks, which check_floorplan holds.
 
+RTL freeze is declared at commit f94725d, after the port register change that
+the first routing called for. The frozen outline is a die of 315.360 x
+197.100 um (62,157 um2) with a core of 311.040 x 192.780 um (59,962 um2) inside
+a 2.16 um margin, which gives a starting utilization of 53.2% for the 31,921
+um2 of cells and macros of the first synthesis. From here on, an RTL change
+needs a reason from a report, a review or a failing test, and CI runs coverage.
+
 Open, in signoff/pending where sign-off judges them:
 - Detailed routing is too slow to finish: its first pass took 48 minutes on 10
   threads and left 25,278 violations, most of them on M2 and M3, while M7
   carries under 2% of the wire. More capacity held back on M2 and M3 at global
   route is the next run.
-- Timing at global route misses by 67 ps at SS. The packet builder's port
-  register gate takes `pb_ready` within the cycle against a gate clocked 272 ps
-  ahead of the mean register, so its enable cannot meet its setup. The port
-  register needs an RTL change, and the completion queue has the same structure.
+- Timing: the first global route missed by 67 ps at SS, worst at the packet
+  builder's port register gate, whose enable takes `pb_ready` within the cycle
+  while the one gate of 192 flops was clocked 272 ps ahead of the mean
+  register. Both output queues now gate their port register in eight slices,
+  which brought the clock tree stage from -57.7 ps to -2.9 ps at SS. The
+  frozen RTL has not yet been routed.
 - Clock tree: `core_clk` skew is 190 ps at SS, an `rx_` port register is
   clocked 66 ps before the mean register that the port budgets count from, and
   the macros lead the flops by 32 to 71 ps instead of about 50 (R9).
 - The final database, GDS, the hand-off views, the ECO stage's first run and
   the full `signoff run` in every mode; static IR drop; MBIST, the scan shift
   and the four-state simulation on the routed netlist.
-- The cell count is 49,610, 3.4% over the planned 48,000: duplicated selects,
+- The cell count is 49,592, 3.3% over the planned 48,000: duplicated selects,
   registered write-buffer decisions and the kept pair mux came with the timing
   and congestion fixes. `WB_DEPTH` stays at 6, the value nearest 48,000 at the
   first synthesis.
-- RTL freeze has not been declared, since the port register change above is
-  still to come.
 
 Known weaknesses are listed in doc/design_review.rst and in the run records.
 The write-buffer replace lets another entry of the bank drain in the same cycle,
