@@ -107,7 +107,7 @@ reached, while M7 carried 15,033 um of the 896,839 um of wire (1.7%)::
 
   pass 0  48 min  25,278 violations
   pass 1  65 min   3,411 violations
-  pass 2  about 35 min, 3,000 at 30% of the pass
+  pass 2  2,281 violations at 80% of the pass, after 28 min
 
   pass 0, by kind    M2     M3     M4
   eolKeepOut       6741    797    850

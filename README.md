@@ -37,7 +37,7 @@ and estimated or globally routed wires, so all of them are estimates.
 | Events per kcycle | at least 1,000 | 1,000 | bench run workload, `signoff --only bench` |
 | Response latency | at most 8 cycles | 7 | bench run latency |
 | MBIST of all 20 macros | at most 12,000 cycles | 10,505 on RTL; routed netlist not yet | bench run mbist |
-| SLVT share | at most 32% | 7.8% of cells on the power-grid database | CI, checks/vt_mix.sh |
+| SLVT share | at most 32% | 7.5% of cells on the power-grid database of the frozen RTL | CI, checks/vt_mix.sh |
 | Outline | 1.6:1 at 53% | 315.360 x 197.100 um die (62,157 um2), 53.2% at the floorplan | flow/settings.tcl, check_floorplan |
 | Pin edges and layers | as specified; signals M1 to M7 | held by check_floorplan | CI |
 | Global route | no overflow | 0 overflow, 21.5% of capacity, before and after repair | runs/2026-12-21-first-routing.rst |
@@ -61,8 +61,8 @@ Closed:
 RTL freeze is declared at commit f94725d, after the port register change that
 the first routing called for. The frozen outline is a die of 315.360 x
 197.100 um (62,157 um2) with a core of 311.040 x 192.780 um (59,962 um2) inside
-a 2.16 um margin, which gives a starting utilization of 53.2% for the 31,921
-um2 of cells and macros of the first synthesis. From here on, an RTL change
+a 2.16 um margin, which gives a starting utilization of 53.2% for the 31,912
+um2 of cells and macros that the frozen RTL synthesizes to. From here on, an RTL change
 needs a reason from a report, a review or a failing test, and CI runs coverage.
 
 Open, in signoff/pending where sign-off judges them:
@@ -125,7 +125,7 @@ signed off. `make model` also needs Debian's `rumur`.
 
 ## Commands
 
-The test command, which CI runs (about 14 minutes on this machine):
+The test command, which CI runs (13.5 minutes on this machine alone, 16.5 beside a 10-thread routing run):
 
     make ci
 
