@@ -61,19 +61,20 @@ is low in the RTL.
 Receive event (``rx_data``)
 ---------------------------
 
-=========  ======  =============================================================
-Bits       Name    Meaning
-=========  ======  =============================================================
-23:0       qpn     destination QP; bits 10:0 select one of 2,048 QPs, 23:11 are ignored
-31:24      opcode  0x00 REQ, 0x01 REQ_LAST, 0x10 ACK, 0x11 NAK; any other value is dropped
-55:32      psn     packet sequence number
-71:56      length  payload bytes (REQ_LAST: carried into the completion)
-72         ackreq  the requester asks for an ACK now
+=========  =========  =============================================================
+Bits       Name       Meaning
+=========  =========  =============================================================
+23:0       qpn        destination QP; bits 10:0 select one of 2,048 QPs, 23:11 are ignored
+31:24      opcode     0x00 REQ, 0x01 REQ_LAST, 0x10 ACK, 0x11 NAK; any other value is dropped
+55:32      psn        packet sequence number
+71:56      length     payload bytes (REQ_LAST: carried into the completion)
+72         ackreq     the requester asks for an ACK now
 73         solicited  carried into the completion of a REQ_LAST
-87:80      credit  ACK only: the responder's credit count
-111:88     msn     ACK only: the responder's message sequence number
-159:112            parser fields that the block ignores
-=========  ======  =============================================================
+79:74                 unused
+87:80      credit     ACK only: the responder's credit count
+111:88     msn        ACK only: the responder's message sequence number
+159:112               parser fields that the block ignores
+=========  =========  =============================================================
 
 REQ is a request packet that does not end a message (SEND or WRITE, first or
 middle). REQ_LAST ends one (last or only). ACK and NAK are responses that our

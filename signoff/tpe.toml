@@ -74,6 +74,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for their scan twins and stitched into chains after synthesis"
 
+# input bits that the formats leave unread
+[[allow]]
+what = "unread_input"
+names = ["rx_data[11]", "rx_data[12]", "rx_data[13]", "rx_data[14]", "rx_data[15]", "rx_data[16]", "rx_data[17]", "rx_data[18]", "rx_data[19]", "rx_data[20]", "rx_data[21]", "rx_data[22]", "rx_data[23]", "db_data[11]", "db_data[12]", "db_data[13]", "db_data[14]", "db_data[15]", "db_data[16]", "db_data[17]", "db_data[18]", "db_data[19]", "db_data[20]", "db_data[21]", "db_data[22]", "db_data[23]"]
+reason = "rx_data and db_data qpn bits 23:11, which the interface ignores because bits 10:0 select one of 2,048 QPs"
+
+[[allow]]
+what = "unread_input"
+names = ["rx_data[74]", "rx_data[75]", "rx_data[76]", "rx_data[77]", "rx_data[78]", "rx_data[79]"]
+reason = "rx_data bits 79:74, which no field of the receive event uses"
+
+[[allow]]
+what = "unread_input"
+names = ["rx_data[112]", "rx_data[113]", "rx_data[114]", "rx_data[115]", "rx_data[116]", "rx_data[117]", "rx_data[118]", "rx_data[119]", "rx_data[120]", "rx_data[121]", "rx_data[122]", "rx_data[123]", "rx_data[124]", "rx_data[125]", "rx_data[126]", "rx_data[127]", "rx_data[128]", "rx_data[129]", "rx_data[130]", "rx_data[131]", "rx_data[132]", "rx_data[133]", "rx_data[134]", "rx_data[135]", "rx_data[136]", "rx_data[137]", "rx_data[138]", "rx_data[139]", "rx_data[140]", "rx_data[141]", "rx_data[142]", "rx_data[143]", "rx_data[144]", "rx_data[145]", "rx_data[146]", "rx_data[147]", "rx_data[148]", "rx_data[149]", "rx_data[150]", "rx_data[151]", "rx_data[152]", "rx_data[153]", "rx_data[154]", "rx_data[155]", "rx_data[156]", "rx_data[157]", "rx_data[158]", "rx_data[159]", "db_data[64]", "db_data[65]", "db_data[66]", "db_data[67]", "db_data[68]", "db_data[69]", "db_data[70]", "db_data[71]", "db_data[72]", "db_data[73]", "db_data[74]", "db_data[75]", "db_data[76]", "db_data[77]", "db_data[78]", "db_data[79]", "db_data[80]", "db_data[81]", "db_data[82]", "db_data[83]", "db_data[84]", "db_data[85]", "db_data[86]", "db_data[87]", "db_data[88]", "db_data[89]", "db_data[90]", "db_data[91]", "db_data[92]", "db_data[93]", "db_data[94]", "db_data[95]", "db_data[96]", "db_data[97]", "db_data[98]", "db_data[99]", "db_data[100]", "db_data[101]", "db_data[102]", "db_data[103]", "db_data[104]", "db_data[105]", "db_data[106]", "db_data[107]", "db_data[108]", "db_data[109]", "db_data[110]", "db_data[111]", "db_data[112]", "db_data[113]", "db_data[114]", "db_data[115]", "db_data[116]", "db_data[117]", "db_data[118]", "db_data[119]", "db_data[120]", "db_data[121]", "db_data[122]", "db_data[123]", "db_data[124]", "db_data[125]", "db_data[126]", "db_data[127]"]
+reason = "the fields that the interface leaves to the parser (rx_data 159:112) and the doorbell engine (db_data 127:64)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "every AHB transfer is single: NONSEQ and SEQ are taken alike, as are IDLE and BUSY, so only HTRANS[1] is read"
+
 # resets
 [[crossing]]
 scheme = "reset"
@@ -90,13 +111,20 @@ reason = "with test_mode high the tester drives each reset straight to its domai
 # fabric and core handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_cdc.request", "u_cfg_cdc.core_ack", "u_cfg_cdc.core_active", "u_init.done"]
-reason = "four-phase request and acknowledge, the core's busy level and its ready status, each through a tpe_sync"
+from = ["u_cfg_cdc.request", "u_cfg_cdc.core_ack", "u_cfg_cdc.core_active", "core_ready"]
+reason = "four-phase request and acknowledge, the core's busy level and its ready status (u_init.done, named core_ready in the flat netlist), each through a tpe_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.g_stage*", "u_ahb.cmd_opcode", "u_ahb.cmd_qp", "u_ahb.cmd_index", "u_ahb.cmd_inject"]
-reason = "the staged command is held while the request is high, and the core copies it behind the synchronized request"
+from = ["cmd_opcode", "cmd_qp", "cmd_index", "cmd_inject", "cmd_data"]
+to = ["core_cmd_*"]
+reason = "the AHB command registers (u_ahb, named by their output nets in the flat netlist) are held while the request is high, and the core copies them behind the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["cmd_inject"]
+to = ["scan_out"]
+reason = "the fab_clk scan chain ends on a cmd_inject flop and the constraints time every scan_out against core_clk; outside shift the pin carries a value that nothing samples"
 
 [[crossing]]
 scheme = "qualified"

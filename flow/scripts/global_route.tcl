@@ -6,10 +6,13 @@ read_sdc $sdc_file
 unset_case_analysis [get_ports {scan_en mbist_mode}]
 set_wire_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-# Capacity held back for detailed routing: a quarter on M2 and M3, where the
-# cells' pins are reached, and less above, where the first routes after the
-# tree left two single-track overflows (M4 and M6) at 24% overall use.
-set_global_routing_layer_adjustment M2-M3 0.25
+# Capacity held back for detailed routing. With a quarter held back on M2
+# and M3, the first detailed route left most of its violations there
+# (end-of-line keep-out, spacing and shorts, where the cells' pins are
+# reached) while M7 carried 2% of the wire. M2 now gives up 65% and M3 half,
+# which moves about a third of their global routes up to M4 and M5.
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4-M7 0.15
 set_dont_use $dont_use
 
