@@ -8,7 +8,7 @@ CORNER_SCRIPTS := flow/scripts/corners.tcl
 ECO ?= 0
 FINAL_SOURCE := $(if $(filter 1,$(ECO)),5_4_eco,5_3_fill)
 
-.PHONY: stitch cts groute droute fill final eco views
+.PHONY: stitch cts groute droute fill final eco views routed-image
 
 # scan chains, stitched by placement
 $(B)/3_3_scan_stitch.stamp: $(B)/3_2_place.odb FORCE
@@ -77,6 +77,13 @@ $(B)/6_final.odb: $(B)/6_final.stamp
 $(B)/6_final.gds $(B)/6_final.v $(B)/6_final.def: $(B)/6_final.odb
 
 final: $(B)/6_final.odb
+
+# picture of the routed GDS
+$(B)/images/routed.png: $(B)/6_final.gds flow/scripts/layout_image.py
+	@mkdir -p $(@D)
+	$(call run,klayout -zz -r flow/scripts/layout_image.py -rd gds=$< -rd png=$@ -rd width=800,routed_image)
+
+routed-image: $(B)/images/routed.png
 
 # hand-off views
 # Each timing model and each mode's SDC is written in a session of its own:

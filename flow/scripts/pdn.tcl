@@ -9,16 +9,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# M1 and M2 rails, M5 and M6 straps, and wide M8 and M9 straps whose M9 shapes
+# M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps whose M9 shapes
 # are the block's supply pins. M8 runs parallel to M6, so it lands on the M5
 # straps through M6 and M7 pads. Each M8 strap lies between two M6 pairs,
 # which keeps those pads clear of the other supply's M6 straps.
+# The pads are as tall as the M8 strap, and the deck allows M6 at most 640 nm
+# across, so M8 is 576 nm wide. With 1.6 um straps the pads broke that rule,
+# and the via arrays' end rows stood outside the M7 pads (V7.M7.EN.1).
 define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.75
+add_pdn_stripe -grid core -layer M8 -width 0.576 -spacing 4.824 -pitch 10.8 -offset 3.262
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
