@@ -18,33 +18,37 @@ them, coloured by unit.
 
 ## Targets and results
 
-The design is **not signed off**. It has been taken through the clock tree,
-global routing with no overflow and the first passes of detailed routing; the
-final database, GDS and the full `signoff run` are still open. The RTL is
-frozen at commit f94725d. Flow figures come from a clean build of commit
-08354e9, whose RTL differs only in the output queues' port register gates,
-and the clock tree figures of the frozen RTL from commit dc8454a, unless the
-table says otherwise. The run records under runs/ give each run. Every timing figure rests on the typical-only SRAM view
-and estimated or globally routed wires, so all of them are estimates.
+The design is **not signed off**. The frozen RTL has been taken from a clean
+synthesis through the clock tree, global routing with no overflow and the
+detailed router's passes (commit f26f3f0, run record "Frozen RTL routing"),
+and the checks that read only the netlist and the placement pass on its
+globally routed database. The final database, GDS and the full `signoff run`
+are still open. Flow figures come from that build of commit f26f3f0 unless
+the table says otherwise. Commit c2516b0, the current power grid, has been
+run only through the power grid stage and the deck's windows named in that
+record. Every timing figure rests on the typical-only SRAM view and on
+estimated or globally routed wires, so all of them are estimates.
 
 | Target (requirements, item 4 and exit criteria) | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns | frozen RTL: setup WNS -2.9 ps, TNS -5.6 ps after the clock tree's repair; before the port gate change, -67.1 ps and -1,415.9 ps at global route (func) | runs/2026-12-21-first-routing.rst |
-| Fabric clock | 2.5 ns | WNS +104.2 ps at global route | same run |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns | setup WNS -24.9 ps, TNS -192.9 ps at global route after repair (func); -2.9 ps after the clock tree's repair | runs/2026-12-21-frozen-rtl-routing.rst |
+| Fabric clock | 2.5 ns | WNS +385.6 ps at global route | same run |
 | Scan shift | 10 ns | WNS +786.9 ps at placement (commit 8d949a6) | runs/2026-12-20-port-registers.rst |
-| Hold, also at FF | 0 | frozen RTL: +13.7 ps at SS and +5.9 ps at FF after the clock tree's repair; +4.6 ps at global route before the change | runs/2026-12-21-first-routing.rst |
+| Hold, also at FF | 0 | -1.6 ps at global route after repair (a timer row register); +5.9 ps at FF after the clock tree's repair | runs/2026-12-21-frozen-rtl-routing.rst |
 | Port budgets, uncertainty, modes | as the locked limits | constraints pass `signoff run --early` in all three modes | CI |
+| Port registers near the mean clock arrival | 5% of the period | data ports' registers within -27.2 to +19.6 ps (SS) and -15.1 to +10.3 ps (FF) of the mean after the clock tree | runs/2026-12-21-frozen-rtl-routing.rst |
 | Events per kcycle | at least 1,000 | 1,000 | bench run workload, `signoff --only bench` |
 | Response latency | at most 8 cycles | 7 | bench run latency |
-| MBIST of all 20 macros | at most 12,000 cycles | 10,505 on RTL; routed netlist not yet | bench run mbist |
-| SLVT share | at most 32% | 7.5% of cells on the power-grid database of the frozen RTL | CI, checks/vt_mix.sh |
+| MBIST of all 20 macros | at most 12,000 cycles | 10,505 on RTL, and 10,505 in the gate simulation of the globally routed netlist from all four starts | bench run mbist, `signoff --only gatesim` |
+| SLVT share | at most 32% | 3.9% of 61,967 cells on the globally routed netlist | checks/vt_mix.sh |
 | Outline | 1.6:1 at 53% | 315.360 x 197.100 um die (62,157 um2), 53.2% at the floorplan | flow/settings.tcl, check_floorplan |
 | Pin edges and layers | as specified; signals M1 to M7 | held by check_floorplan | CI |
-| Global route | no overflow | 0 overflow, 21.5% of capacity, before and after repair | runs/2026-12-21-first-routing.rst |
-| Detailed route | no violation | 25,278 after the first pass, not finished | runs/2026-12-21-first-routing.rst |
+| Global route | no overflow | 0 overflow before and after repair, 25.3% of capacity | runs/2026-12-21-frozen-rtl-routing.rst |
+| Detailed route | no violation | 35 after the sixth pass, still running | runs/2026-12-21-frozen-rtl-routing.rst |
+| DRC | no class beyond a stock block's | M6.W.2 and V7.M7.EN.1 on the power grid's via stacks (globally routed database); neither with the grid of commit c2516b0 | runs/2026-12-21-frozen-rtl-routing.rst |
 | Static IR drop | 3% per rail | not analysed yet | open |
-| Scan chains | at most 16 of at most 650 | 16 chains, at most 635 flops, 10,060 in all (make stitch) | build/flow/reports/scan_chains.rpt |
-| No test logic between macro read data and first flop | none | none on the power-grid database, at most 4 levels | CI, checks/read_path.sh |
+| Scan chains | at most 16 of at most 650 | 16 chains, at most 636 flops, 10,067 in all; all shift on the globally routed netlist | checks/scan_shift.sh |
+| No test logic between macro read data and first flop | none | none on the globally routed netlist, at most 7 levels | checks/read_path.sh |
 | Mutants | 85% of 30, 70% of 20 more | 86.7% and 95% | `signoff --only mutants`, CI |
 
 ## Status
@@ -57,6 +61,10 @@ Closed:
 - Constraints by mode, and the flow from synthesis through scan stitching, the
   clock trees and global routing, which ends with no overflow. Macro pins sit
   on the routing tracks, which check_floorplan holds.
+- On the globally routed database of the frozen RTL, filled and written out
+  as a final netlist: sign-off's gatesim, equiv, rtl, structure, crossings,
+  placement, macros and grid checks pass, and so do the scan shift, four-state
+  reset, read path and Vt checks of our own.
 
 RTL freeze is declared at commit f94725d, after the port register change that
 the first routing called for. The frozen outline is a die of 315.360 x
@@ -66,22 +74,23 @@ um2 of cells and macros that the frozen RTL synthesizes to. From here on, an RTL
 needs a reason from a report, a review or a failing test, and CI runs coverage.
 
 Open, in signoff/pending where sign-off judges them:
-- Detailed routing is too slow to finish: its first pass took 48 minutes on 10
-  threads and left 25,278 violations, most of them on M2 and M3, while M7
-  carries under 2% of the wire. More capacity held back on M2 and M3 at global
-  route is the next run.
-- Timing: the first global route missed by 67 ps at SS, worst at the packet
-  builder's port register gate, whose enable takes `pb_ready` within the cycle
-  while the one gate of 192 flops was clocked 272 ps ahead of the mean
-  register. Both output queues now gate their port register in eight slices,
-  which brought the clock tree stage from -57.7 ps to -2.9 ps at SS. The
-  frozen RTL has not yet been routed.
-- Clock tree: `core_clk` skew is 190 ps at SS, an `rx_` port register is
-  clocked 66 ps before the mean register that the port budgets count from, and
-  the macros lead the flops by 32 to 71 ps instead of about 50 (R9).
+- Detailed routing converges slowly: with 65% of M2 and half of M3 held back
+  at global route its first pass took 40 minutes and left 22,449 violations,
+  and the sixth pass started with 35 after 2 h 50 min.
+- The power grid breaks M6.W.2 and V7.M7.EN.1 at its M5-to-M8 via stacks.
+  Commit c2516b0 narrows the M8 straps, which clears both in the deck's
+  windows, but the flow has not been run again from the power grid.
+- Timing at global route misses by 24.9 ps (setup, bank write data) and 1.6
+  ps (hold); the ECO stage has not run yet.
+- Clock tree: `core_clk` skew is 191 ps at SS, and the macros lead the mean
+  register by 46.5 to 73.2 ps at SS and 23.9 to 41.2 ps at FF instead of about
+  50 (R9).
 - The final database, GDS, the hand-off views, the ECO stage's first run and
-  the full `signoff run` in every mode; static IR drop; MBIST, the scan shift
-  and the four-state simulation on the routed netlist.
+  the full `signoff run` in every mode; static IR drop; the own checks on the
+  routed netlist.
+- The fab_clk scan chain's `scan_out` is timed against `core_clk` in the
+  functional constraints; sign-off takes it as a listed crossing (scheme
+  other) on its reason alone.
 - The cell count is 49,592, 3.3% over the planned 48,000: duplicated selects,
   registered write-buffer decisions and the kept pair mux came with the timing
   and congestion fixes. `WB_DEPTH` stays at 6, the value nearest 48,000 at the
@@ -100,7 +109,12 @@ entry 1 clock gate on the inverted clock, and the BIST bank counter during the
 first write element). Of the 20 control mutants, one survives, BIST reads of
 the timer macros outside their read elements, also argued equivalent.
 These arguments are
-reasoned from the design's invariants and are not proved by a tool.
+reasoned from the design's invariants and are not proved by a tool. The
+fakeram_256x128 bench model declares a `string`, so plain Yosys
+`read_verilog` cannot read it (Icarus, Verilator and sign-off's gate
+simulation can). The mbist run's bit upset finds bank 7 by its instance
+name; in the gate simulation of the globally routed netlist it raised
+`mbist_fail` at cycle 10,503 from all four starts.
 
 ## Layout of the repository
 
@@ -125,7 +139,7 @@ signed off. `make model` also needs Debian's `rumur`.
 
 ## Commands
 
-The test command, which CI runs (13.5 minutes on this machine alone, 16.5 beside a 10-thread routing run):
+The test command, which CI runs (13.5 minutes on this machine alone for commit f94725d; 16.0 minutes for commit c2516b0 in a clean clone, beside a 10-thread routing run):
 
     make ci
 
@@ -137,5 +151,6 @@ The test command, which CI runs (13.5 minutes on this machine alone, 16.5 beside
 | `make model` | both protocol models and the variants that must fail |
 | `make signoff` | the whole flow to GDS, the own checks on the final netlist and the full `signoff run` |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off |
+| `make routed-image` | a picture of the routed GDS, wires on M3 to M7 |
 
 `build/` is meant to be a link to a folder under /var/cache, made by hand.
