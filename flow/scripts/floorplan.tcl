@@ -48,7 +48,9 @@ source $platform/openRoad/make_tracks.tcl
 # to back macro_gap apart, and each bank's two macros face each other across
 # its channel. The timer stacks stand at the east edge, their pins facing the
 # east clusters across timer_channel, so the context buses to the east
-# clusters cross no timer macro.
+# clusters cross no timer macro. The two macros of a stack are macro_gap
+# apart too: abutted, the pin at the edge of one lay closer than M4's
+# spacing to the other's obstruction.
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
@@ -78,7 +80,7 @@ foreach inst [$block getInsts] {
   } elseif {[regexp {g_macro\\?\[([0-3])\\?\]\.u_sram\.} $name -> macro]} {
     set row [expr {$macro < 2 ? "north" : "south"}]
     set x $timer_left
-    set y [expr {$row eq "north" ? $core_top - $timer_height * ($macro + 1) : $core_bottom + $timer_height * (3 - $macro)}]
+    set y [expr {$row eq "north" ? $core_top - $timer_height * ($macro + 1) - $macro_gap * $macro : $core_bottom + ($timer_height + $macro_gap) * (3 - $macro)}]
     set orient [dict get $timer_orient $row]
   } else {
     error "macro $name is not in the plan"
