@@ -112,6 +112,67 @@ The later passes, on 10 threads with 33.5 GB at the peak::
   pass 3  15 min      61
   pass 4   5 min      35
   pass 5   5 min      35
+  pass 6  15 min       2
+  passes 7 to 47, 13 min together, 2 each
+
+The router stopped after 3 h 35 min with two markers, both M4 spacing at the
+east edge, where the timer macros of a stack are abutted::
+
+  Metal Spacing  inst:u_timer.g_macro\[2\].u_sram.u_macro
+                 net:u_timer.g_macro\[3\].macro_data\[0\]
+                 (296.4480, 44.1360) - (296.4720, 44.1840) on M4
+
+The pin nearest the edge of one macro lies closer than M4's spacing to the
+other macro's obstruction, so no wire can reach it cleanly. Commit c68dbdb
+stands the two macros of each stack 1 um apart.
+
+Sign-off of the routed design
+-----------------------------
+
+``make fill final`` wrote the filled database, DEF, netlist and GDS, and the
+full ``signoff run --record`` ran on them (about 35 minutes beside a CI run).
+It read the pending list of the previous commit, so the checks that now pass
+also fail there on a stale row. What fails on the design itself:
+
+============  ==============================================================
+Check         Result
+============  ==============================================================
+slack         setup -39.2 ps at SS in func and mbist (``cq_ready`` to a
+              ``cq_data`` port register, 43 endpoints); hold -6.2 ps at FF
+              (67 endpoints); hold -39.4 ps at SS in shift from ``fab_rst_n``
+              to its synchronizer
+clocks        clock-pin slew 87.9 ps at TT on 3 of 10,075 pins (limit 60)
+electrical    15 pins over 320 ps of slew at SS (worst 587 ps at place17186/A);
+              44 input ports reach logic with no buffer
+lvs           4 address nets of bank 4's lo macro open in the GDS
+parasitics    the same 4 nets without parasitics
+drc           M6.W.2 (482) and V7.M7.EN.1 (86), the power grid's via stacks
+============  ==============================================================
+
+Gate simulation (mbist_cycles 10,505 from all four starts), equivalence, the
+RTL comparison, structure, crossings, placement, macros, grid, antennas,
+power, IR drop (0.70% on VDD, 0.52% on VSS), corners, sdc, constrained and
+exceptions pass. The project's own checks on the routed netlist pass: scan
+shift through all 16 chains, the four-state reset (8 control outputs known
+after release), no test logic on a macro read path, and SLVT at 3.9%.
+
+The flow's own report after extraction read setup -36.7 ps at SS and hold
+-6.2 ps at FF, within 3 ps of sign-off. The flow repairs hold against the
+functional constraints only, which declare no hold check on the reset pins,
+so the shift mode's reset hold is never repaired. The slew misses and the
+unbuffered inputs have not been traced yet. The ECO stage, which reruns
+repair_design and timing repair on extracted parasitics, has not run.
+
+The picture is the routed GDS, wires on M3 to M7 (M2 is left out, since its
+rails cover every row at this scale).
+
+.. image:: 2026-12-21-frozen-rtl-routed.png
+
+Not run
+-------
+
+The ECO stage, the hand-off views and a second sign-off run with the current
+pending list. The LVS opens have not been traced to a cause.
 
 Power grid rules
 ----------------

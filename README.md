@@ -10,46 +10,50 @@ included. The block is built flat in ASAP7 from SystemVerilog with our own
 Yosys and OpenROAD scripts, one per stage, driven by make: 49,592 cells after
 synthesis and 20 SRAM macros.
 
-![placed layout](runs/layout_place.png)
+![routed layout](runs/2026-12-21-frozen-rtl-routed.png)
 
-The picture is the placed design: context banks in four corner clusters, the
-timer macros at the east edge, and the logic in the cross of free core between
-them, coloured by unit.
+The picture is the routed GDS of commit f26f3f0, wires on M3 to M7: context
+banks in four corner clusters, the timer macros at the east edge, and the
+logic in the cross of free core between them. runs/layout_place.png shows the
+placed design coloured by unit.
 
 ## Targets and results
 
 The design is **not signed off**. The frozen RTL has been taken from a clean
-synthesis through the clock tree, global routing with no overflow and the
-detailed router's passes (commit f26f3f0, run record "Frozen RTL routing"),
-and the checks that read only the netlist and the placement pass on its
-globally routed database. The final database, GDS and the full `signoff run`
-are still open. Flow figures come from that build of commit f26f3f0 unless
-the table says otherwise. Commit c2516b0, the current power grid, has been
-run only through the power grid stage and the deck's windows named in that
-record. Every timing figure rests on the typical-only SRAM view and on
-estimated or globally routed wires, so all of them are estimates.
+synthesis to a routed, filled database and its GDS (`make fill final`, commit
+f26f3f0, run record "Frozen RTL routing"), and the full `signoff run` ran on
+it in all three modes, before any ECO. Its failures are the rows of
+signoff/pending. Later commits change the power grid (c2516b0) and the timer
+macros' spacing (c68dbdb) for the two layout faults that this run found, and
+have been run only through the power grid stage. Figures come from the
+routed build of commit f26f3f0 unless the table says otherwise. Timing rests
+on the typical-only SRAM view with a 10% derate, so all of it is an estimate.
 
 | Target (requirements, item 4 and exit criteria) | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns | setup WNS -24.9 ps, TNS -192.9 ps at global route after repair (func); -2.9 ps after the clock tree's repair | runs/2026-12-21-frozen-rtl-routing.rst |
-| Fabric clock | 2.5 ns | WNS +385.6 ps at global route | same run |
-| Scan shift | 10 ns | WNS +786.9 ps at placement (commit 8d949a6) | runs/2026-12-20-port-registers.rst |
-| Hold, also at FF | 0 | -1.6 ps at global route after repair (a timer row register); +5.9 ps at FF after the clock tree's repair | runs/2026-12-21-frozen-rtl-routing.rst |
-| Port budgets, uncertainty, modes | as the locked limits | constraints pass `signoff run --early` in all three modes | CI |
-| Port registers near the mean clock arrival | 5% of the period | data ports' registers within -27.2 to +19.6 ps (SS) and -15.1 to +10.3 ps (FF) of the mean after the clock tree | runs/2026-12-21-frozen-rtl-routing.rst |
-| Events per kcycle | at least 1,000 | 1,000 | bench run workload, `signoff --only bench` |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns | routed: setup WNS -39.2 ps, 43 endpoints, in func and mbist (cq_ready to the cq_data port register) | `signoff run`, slack |
+| Hold, at every corner | 0 | routed: -6.2 ps at FF in func and mbist (67 endpoints); -39.4 ps at SS in shift, fab_rst_n to its synchronizer | `signoff run`, slack |
+| Fabric clock and scan shift | 2.5 ns, 10 ns | met in every mode and corner | `signoff run`, slack |
+| Port budgets, uncertainty, modes | as the locked limits | pass (sdc, constrained, exceptions) | `signoff run` |
+| Port registers near the mean clock arrival | 5% of the period | pass at every corner | `signoff run`, clocks |
+| Clock-pin slew at TT | 60 ps | 87.9 ps on 3 of 10,075 pins | `signoff run`, clocks |
+| Data slew | 320 ps | 15 pins over at SS (worst 587 ps) | `signoff run`, electrical |
+| Events per kcycle | at least 1,000 | 1,000 | bench run workload |
 | Response latency | at most 8 cycles | 7 | bench run latency |
-| MBIST of all 20 macros | at most 12,000 cycles | 10,505 on RTL, and 10,505 in the gate simulation of the globally routed netlist from all four starts | bench run mbist, `signoff --only gatesim` |
-| SLVT share | at most 32% | 3.9% of 61,967 cells on the globally routed netlist | checks/vt_mix.sh |
+| MBIST of all 20 macros | at most 12,000 cycles | 10,505 on RTL and in the gate simulation of the routed netlist | bench run mbist, `signoff run`, gatesim |
+| SLVT share | at most 32% | 3.9% of 61,967 cells on the routed netlist | checks/vt_mix.sh |
 | Outline | 1.6:1 at 53% | 315.360 x 197.100 um die (62,157 um2), 53.2% at the floorplan | flow/settings.tcl, check_floorplan |
 | Pin edges and layers | as specified; signals M1 to M7 | held by check_floorplan | CI |
-| Global route | no overflow | 0 overflow before and after repair, 25.3% of capacity | runs/2026-12-21-frozen-rtl-routing.rst |
-| Detailed route | no violation | 35 after the sixth pass, still running | runs/2026-12-21-frozen-rtl-routing.rst |
-| DRC | no class beyond a stock block's | M6.W.2 and V7.M7.EN.1 on the power grid's via stacks (globally routed database); neither with the grid of commit c2516b0 | runs/2026-12-21-frozen-rtl-routing.rst |
-| Static IR drop | 3% per rail | not analysed yet | open |
-| Scan chains | at most 16 of at most 650 | 16 chains, at most 636 flops, 10,067 in all; all shift on the globally routed netlist | checks/scan_shift.sh |
-| No test logic between macro read data and first flop | none | none on the globally routed netlist, at most 7 levels | checks/read_path.sh |
-| Mutants | 85% of 30, 70% of 20 more | 86.7% and 95% | `signoff --only mutants`, CI |
+| Global route | no overflow | 0 before and after repair, 25.3% of capacity | runs/2026-12-21-frozen-rtl-routing.rst |
+| Detailed route | no violation | 2 (timer macro edge pins) | same run |
+| LVS | every pin on its net | 4 nets open to bank 4's lo macro | `signoff run`, lvs |
+| DRC | no class beyond a stock block's | M6.W.2 (482) and V7.M7.EN.1 (86) at the grid's via stacks | `signoff run`, drc |
+| Static IR drop | 3% per rail | 0.70% VDD, 0.52% VSS | `signoff run`, ir |
+| Scan chains | at most 16 of at most 650 | 16 chains, at most 636 flops; all shift on the routed netlist | checks/scan_shift.sh |
+| Four-state reset | no unknown control output | 8 outputs known after release, routed netlist | checks/four_state_reset.sh |
+| No test logic between macro read data and first flop | none | none on the routed netlist, at most 7 levels | checks/read_path.sh |
+| Mutants | 85% of 30, 70% of 20 more | 86.7% and 95% | `signoff run`, mutants |
+| Coverage | 90% of lines and branches | 99.6% and 99.2% | `signoff run`, coverage |
 
 ## Status
 
@@ -57,14 +61,12 @@ Closed:
 - Specification, interface, design review table and protocol models (Rumur,
   `make model`), with the six cases of the second review fixed in the design.
 - The full RTL at `WB_DEPTH` 6 and its self-checking bench: all twelve runs
-  pass, and sign-off's lock, design, bench, coverage and mutant checks pass.
-- Constraints by mode, and the flow from synthesis through scan stitching, the
-  clock trees and global routing, which ends with no overflow. Macro pins sit
-  on the routing tracks, which check_floorplan holds.
-- On the globally routed database of the frozen RTL, filled and written out
-  as a final netlist: sign-off's gatesim, equiv, rtl, structure, crossings,
-  placement, macros and grid checks pass, and so do the scan shift, four-state
-  reset, read path and Vt checks of our own.
+  pass on RTL and on the routed netlist.
+- The flow from synthesis to a routed, filled database, DEF, netlist and GDS.
+  On it, sign-off's lock, design, bench, coverage, mutants, gatesim, size,
+  equiv, rtl, structure, crossings, placement, macros, grid, antenna, power,
+  ir, corners, sdc, constrained and exceptions checks pass, and so do our own
+  scan shift, four-state reset, read path and Vt checks.
 
 RTL freeze is declared at commit f94725d, after the port register change that
 the first routing called for. The frozen outline is a die of 315.360 x
@@ -73,28 +75,31 @@ a 2.16 um margin, which gives a starting utilization of 53.2% for the 31,912
 um2 of cells and macros that the frozen RTL synthesizes to. From here on, an RTL change
 needs a reason from a report, a review or a failing test, and CI runs coverage.
 
-Open, in signoff/pending where sign-off judges them:
-- Detailed routing converges slowly: with 65% of M2 and half of M3 held back
-  at global route its first pass took 40 minutes and left 22,449 violations,
-  and the sixth pass started with 35 after 2 h 50 min.
-- The power grid breaks M6.W.2 and V7.M7.EN.1 at its M5-to-M8 via stacks.
-  Commit c2516b0 narrows the M8 straps, which clears both in the deck's
-  windows, but the flow has not been run again from the power grid.
-- Timing at global route misses by 24.9 ps (setup, bank write data) and 1.6
-  ps (hold); the ECO stage has not run yet.
+Open, each a row of signoff/pending:
+- Routing: 2 M4 spacing markers at the abutted timer macros' edge pins
+  (fixed in the floorplan of commit c68dbdb, not yet routed).
+- LVS and parasitics: 4 address nets of bank 4's lo macro are open in the
+  GDS; the cause has not been traced yet.
+- DRC: the power grid's M5-to-M8 via stacks break M6.W.2 and V7.M7.EN.1
+  (fixed in the grid of commit c2516b0, not yet routed).
+- Timing: setup -39.2 ps at SS, hold -6.2 ps at FF, and a shift-mode hold
+  miss of -39.4 ps on the fabric reset pin, which the flow does not repair
+  because it repairs against the functional constraints only. The ECO stage
+  has never run.
+- Electrical and clocks: 15 data pins over the slew limit, 44 input ports
+  with no buffer, and 3 register clock pins at 87.9 ps of slew at TT.
 - Clock tree: `core_clk` skew is 191 ps at SS, and the macros lead the mean
   register by 46.5 to 73.2 ps at SS and 23.9 to 41.2 ps at FF instead of about
-  50 (R9).
-- The final database, GDS, the hand-off views, the ECO stage's first run and
-  the full `signoff run` in every mode; static IR drop; the own checks on the
-  routed netlist.
+  50 (R9). No sign-off check fails on these.
+- Detailed routing takes 3.5 hours on 10 threads, most of it in the first
+  three passes.
+- The hand-off views (`make views`) have not been written from this database.
 - The fab_clk scan chain's `scan_out` is timed against `core_clk` in the
   functional constraints; sign-off takes it as a listed crossing (scheme
   other) on its reason alone.
-- The cell count is 49,592, 3.3% over the planned 48,000: duplicated selects,
-  registered write-buffer decisions and the kept pair mux came with the timing
-  and congestion fixes. `WB_DEPTH` stays at 6, the value nearest 48,000 at the
-  first synthesis.
+- The cell count is 49,592, 3.3% over the planned 48,000, while the locked
+  limit plans 96,000 (size_limit in signoff/pending). `WB_DEPTH` stays at 6,
+  the value nearest 48,000 at the first synthesis.
 
 Known weaknesses are listed in doc/design_review.rst and in the run records.
 The write-buffer replace lets another entry of the bank drain in the same cycle,
