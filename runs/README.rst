@@ -21,7 +21,7 @@ Date        Run                              Stage       WNS ps   TNS ps      Ho
 2026-12-20  clock tree with branch padding   global rt.  -1.7     -7.5        +4.4     2         n/a     n/a
 2026-12-21  macro pins on tracks             global rt.  -67.1    -1,415.9    +4.6     0         25,278  n/a
 2026-12-21  frozen RTL, M2 and M3 held back  global rt.  -24.9    -192.9      -1.6     0         22,449  n/a
-2026-12-21  frozen RTL, routed (sign-off)     routed      -39.2    -448.0      -6.2     0         2       n/a
+2026-12-21  frozen RTL, routed (sign-off)    routed      -39.2    -448.0      -6.2     0         2       n/a
 ==========  ===============================  ==========  =======  ==========  =======  ========  ======  ========
 
 Hold is not meaningful before the clock tree and is left out there. The DRC
