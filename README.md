@@ -144,7 +144,7 @@ signed off. `make model` also needs Debian's `rumur`.
 
 ## Commands
 
-The test command, which CI runs (13.5 minutes on this machine alone for commit f94725d; 16.0 minutes for commit c2516b0 in a clean clone, beside a 10-thread routing run):
+The test command, which CI runs (13.5 minutes on this machine alone for commit f94725d; 23.8 minutes for commit c68dbdb in a clean clone, at low priority beside a full sign-off run):
 
     make ci
 
