@@ -130,7 +130,7 @@ Sign-off of the routed design
 -----------------------------
 
 ``make fill final`` wrote the filled database, DEF, netlist and GDS, and the
-full ``signoff run --record`` ran on them (about 35 minutes beside a CI run).
+full ``signoff run --record`` ran on them (52 minutes, beside a CI run), which wrote runs/signoff.csv.
 It read the pending list of the previous commit, so the checks that now pass
 also fail there on a stale row. What fails on the design itself:
 
@@ -144,6 +144,8 @@ slack         setup -39.2 ps at SS in func and mbist (``cq_ready`` to a
 clocks        clock-pin slew 87.9 ps at TT on 3 of 10,075 pins (limit 60)
 electrical    15 pins over 320 ps of slew at SS (worst 587 ps at place17186/A);
               44 input ports reach logic with no buffer
+routing       the router's 2 spacing markers at the timer macros, and the
+              4 open nets below
 lvs           4 address nets of bank 4's lo macro open in the GDS
 parasitics    the same 4 nets without parasitics
 drc           M6.W.2 (482) and V7.M7.EN.1 (86), the power grid's via stacks
@@ -151,8 +153,10 @@ drc           M6.W.2 (482) and V7.M7.EN.1 (86), the power grid's via stacks
 
 Gate simulation (mbist_cycles 10,505 from all four starts), equivalence, the
 RTL comparison, structure, crossings, placement, macros, grid, antennas,
-power, IR drop (0.70% on VDD, 0.52% on VSS), corners, sdc, constrained and
-exceptions pass. The project's own checks on the routed netlist pass: scan
+power (156.6 mW at TT on the workload, 143.2 mW of it the macros' stated
+figures), IR drop (0.70% on VDD, 0.52% on VSS), corners, sdc, constrained and
+exceptions pass. Sign-off reads a clock latency of 466 ps, a skew of 157 ps
+and port registers within 33.2 ps of the mean. The project's own checks on the routed netlist pass: scan
 shift through all 16 chains, the four-state reset (8 control outputs known
 after release), no test logic on a macro read path, and SLVT at 3.9%.
 

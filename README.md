@@ -45,10 +45,11 @@ on the typical-only SRAM view with a 10% derate, so all of it is an estimate.
 | Outline | 1.6:1 at 53% | 315.360 x 197.100 um die (62,157 um2), 53.2% at the floorplan | flow/settings.tcl, check_floorplan |
 | Pin edges and layers | as specified; signals M1 to M7 | held by check_floorplan | CI |
 | Global route | no overflow | 0 before and after repair, 25.3% of capacity | runs/2026-12-21-frozen-rtl-routing.rst |
-| Detailed route | no violation | 2 (timer macro edge pins) | same run |
+| Detailed route | no violation | 2 spacing markers (timer macro edge pins) and 4 open nets | `signoff run`, routing |
 | LVS | every pin on its net | 4 nets open to bank 4's lo macro | `signoff run`, lvs |
 | DRC | no class beyond a stock block's | M6.W.2 (482) and V7.M7.EN.1 (86) at the grid's via stacks | `signoff run`, drc |
 | Static IR drop | 3% per rail | 0.70% VDD, 0.52% VSS | `signoff run`, ir |
+| Power on the workload | none set | 156.6 mW at TT, 143.2 mW of it the macros' stated figures (estimate) | `signoff run`, power |
 | Scan chains | at most 16 of at most 650 | 16 chains, at most 636 flops; all shift on the routed netlist | checks/scan_shift.sh |
 | Four-state reset | no unknown control output | 8 outputs known after release, routed netlist | checks/four_state_reset.sh |
 | No test logic between macro read data and first flop | none | none on the routed netlist, at most 7 levels | checks/read_path.sh |
