@@ -42,3 +42,7 @@ Records:
 * "Clock tree with branch padding on the current placement".
 * "First routing: macro pins on tracks, global route repaired twice".
 * "Frozen RTL routing: M2 and M3 held back at global route".
+
+signoff.csv holds the main figures of the last full sign-off run. It is
+written by ``signoff run signoff/tpe.toml --record`` and compared by the
+check ``record`` in later runs.
