@@ -8,7 +8,7 @@ CORNER_SCRIPTS := flow/scripts/corners.tcl
 ECO ?= 0
 FINAL_SOURCE := $(if $(filter 1,$(ECO)),5_4_eco,5_3_fill)
 
-.PHONY: stitch cts groute droute fill final eco views routed-image
+.PHONY: stitch cts shift_hold groute droute fill final eco views routed-image
 
 # scan chains, stitched by placement
 $(B)/3_3_scan_stitch.stamp: $(B)/3_2_place.odb FORCE
@@ -28,9 +28,18 @@ $(B)/4_1_cts.odb: $(B)/4_1_cts.stamp
 
 cts: $(B)/4_1_cts.odb
 
+# hold repair in scan shift
+$(B)/4_2_shift_hold.stamp: $(B)/4_1_cts.odb FORCE
+	$(call stamp,synthesis|routing,$(B)/4_1_cts.odb $(CORNER_SCRIPTS) flow/scripts/shift_hold.tcl $(CONSTRAINTS))
+
+$(B)/4_2_shift_hold.odb: $(B)/4_2_shift_hold.stamp
+	$(call run,$(OPENROAD) flow/scripts/shift_hold.tcl,4_2_shift_hold)
+
+shift_hold: $(B)/4_2_shift_hold.odb
+
 # global route
-$(B)/5_1_global_route.stamp: $(B)/4_1_cts.odb FORCE
-	$(call stamp,synthesis|routing,$(B)/4_1_cts.odb $(CORNER_SCRIPTS) flow/scripts/global_route.tcl $(CONSTRAINTS))
+$(B)/5_1_global_route.stamp: $(B)/4_2_shift_hold.odb FORCE
+	$(call stamp,synthesis|routing,$(B)/4_2_shift_hold.odb $(CORNER_SCRIPTS) flow/scripts/global_route.tcl $(CONSTRAINTS))
 
 $(B)/5_1_global_route.odb: $(B)/5_1_global_route.stamp
 	$(call run,$(OPENROAD) flow/scripts/global_route.tcl,5_1_global_route)
@@ -39,7 +48,7 @@ groute: $(B)/5_1_global_route.odb
 
 # detailed route
 $(B)/5_2_detail_route.stamp: $(B)/5_1_global_route.odb FORCE
-	$(call stamp,routing|detail,$(B)/5_1_global_route.odb $(CORNER_SCRIPTS) flow/scripts/detail_route.tcl)
+	$(call stamp,routing|detail,$(B)/5_1_global_route.odb $(CORNER_SCRIPTS) flow/scripts/pin_check.tcl flow/scripts/detail_route.tcl)
 
 $(B)/5_2_detail_route.odb: $(B)/5_2_detail_route.stamp
 	$(call run,$(OPENROAD) flow/scripts/detail_route.tcl,5_2_detail_route)
@@ -60,7 +69,7 @@ $(B)/5_3_fill.spef: $(B)/5_3_fill.odb flow/scripts/extract.tcl
 	$(call run,env EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/scripts/extract.tcl,5_3_extract)
 
 $(B)/5_4_eco.stamp: $(B)/5_3_fill.odb $(B)/5_3_fill.spef FORCE
-	$(call stamp,synthesis|routing|detail,$(B)/5_3_fill.odb $(B)/5_3_fill.spef $(CORNER_SCRIPTS) flow/scripts/eco.tcl $(CONSTRAINTS))
+	$(call stamp,synthesis|routing|detail,$(B)/5_3_fill.odb $(B)/5_3_fill.spef $(CORNER_SCRIPTS) flow/scripts/pin_check.tcl flow/scripts/eco.tcl $(CONSTRAINTS))
 
 $(B)/5_4_eco.odb: $(B)/5_4_eco.stamp
 	$(call run,$(OPENROAD) flow/scripts/eco.tcl,5_4_eco)

@@ -101,4 +101,4 @@ set probe_layers {M2 M4 M6}
 # detail route
 # Detailed routing is most of the flow's time and the one stage that runs
 # alone, so it takes more threads. The count stays fixed, so runs repeat.
-set detail_route_threads 10
+set detail_route_threads 13

@@ -161,6 +161,12 @@ proc pad_clock_pins {items prefix tolerance rounds} {
   set bases [dict create]
   set inserted 0
   for {set round 0} {$round <= $rounds} {incr round} {
+    # Cells go in at the pin they pad, and legalisation moves them. Where the
+    # gates sit close together it moved them 20 to 30 um (the timer macros'
+    # entry gates on the second clock tree), and the zigzag wire made those
+    # branches 200 ps later than their target at SS. Each round legalises
+    # first, so that it measures the wire that the chain will have.
+    detailed_placement
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set misses 0
@@ -326,4 +332,59 @@ proc pad_macros {macros clock lead tolerance rounds} {
     lappend items [list [iterm_name [input_pin $driver]] $pin $clock 0.0 0.0 $target_slow $target_fast]
   }
   return [pad_clock_pins $items macro_delay $tolerance $rounds]
+}
+
+# Registers left on a trunk net
+# Sink clustering can leave a few registers on a net of the tree that also
+# drives leaf buffers. Such a net is long and heavily loaded, and on the first
+# routed database three registers on one had 87.9 ps of clock slew at the
+# typical corner (the limit is 60 ps). Each such group of registers gets a
+# leaf buffer of its own at its centre, as every other register has.
+proc buffer_trunk_registers {cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set inserted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} continue
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set name [[$load getMaster] getName]
+      if {[string match clkbuf_* [$load getName]]} {
+        incr buffers
+      } elseif {[[$load getMaster] isBlock] || [string match ICG* $name]} {
+        continue
+      } elseif {[[$load getMaster] isSequential]} {
+        lappend registers $iterm
+      }
+    }
+    if {!$buffers || ![llength $registers]} continue
+    set x 0
+    set y 0
+    foreach iterm $registers {
+      set box [[$iterm getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set count [llength $registers]
+    set name "clkleaf_$inserted\_[$net getName]"
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    [input_pin $buffer] connect $net
+    [$buffer findITerm Y] connect $leaf
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    puts "leaf buffer $name for $count registers on [$net getName] ($buffers buffers)"
+    incr inserted
+  }
+  return $inserted
 }

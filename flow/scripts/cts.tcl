@@ -49,6 +49,8 @@ foreach inst [$block getInsts] {
 if {[llength $delay_buffers]} {
   remove_buffers {*}$delay_buffers
 }
+# registers on trunk nets, before the branches are evened out
+buffer_trunk_registers BUFx4_ASAP7_75t_L
 foreach clock {core_clk fab_clk} {
   balance_branches $clock 3.0 4
 }

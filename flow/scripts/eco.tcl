@@ -1,91 +1,174 @@
-# ECO on the filled database: repair on extracted parasitics, reroute what changed
+# ECO on the filled, routed database: threshold-voltage swaps
+# Each ASAP7 cell is drawn alike in its three threshold flavours but for the
+# implant layer, so a swap keeps every cell's place, pins and wires, and the
+# routing stays as the detailed router left it. Buffers and larger cells
+# would need the router again, and on a routed database it stops on pins
+# that it cannot reach (DRT-1231), so they are left out. The swaps are made
+# against the extracted parasitics of the filled database:
+# - each net over the slew limit gets the fastest flavour of its driver;
+# - setup is repaired by swaps alone, with a margin for the difference
+#   between this extraction and sign-off's;
+# - a hold miss gets slower flavours of the cells on its data path, one at a
+#   time, each kept only if setup stays within the margin.
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] pin_check.tcl]
 read_db $build/5_3_fill.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
-unset_case_analysis [get_ports {scan_en mbist_mode}]
 set_wire_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
-
 set block [ord::get_db_block]
 
 # parasitics
 # The kit has one set of extraction rules, so both corners read one SPEF.
 read_spef -corner slow $build/5_3_fill.spef
 read_spef -corner fast $build/5_3_fill.spef
+# mbist_mode is free as in the other stages: memory BIST runs at speed.
+unset_case_analysis [get_ports mbist_mode]
 report_corners "before the ECO"
 
-# Pins and places of every net, to find the ones that the repair touches.
-proc net_shapes {} {
-  set shapes [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    dict set shapes [$net getName] [lsort $pins]
+# Places and sizes of every instance, to show that the ECO moved nothing.
+proc footprints {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    lappend found "[$inst getName] [$inst getLocation] [$inst getOrient] [$master getWidth] [$master getHeight]"
   }
-  return $shapes
+  return [lsort $found]
 }
+set before [footprints]
 
-remove_fillers
-set before [net_shapes]
-set kept [dict create]
-foreach inst [$block getInsts] {
-  dict set kept [$inst getName] [[$inst getMaster] getName]
-}
-
-# The incremental route has no rip-up rounds of its own. A little congestion
-# where the repair adds cells is left to the detailed router, which resolves
-# it or reports the markers that the routing check then sees.
+# The resizer reports each swap to the global router, which needs its
+# incremental mode open for that. Nothing is routed again.
 global_route -start_incremental -allow_congestion
-repair_design
-repair_timing -setup -repair_tns 100
-repair_hold 10
 
-# Only new and resized cells move in legalisation.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $kept $name] && [dict get $kept $name] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# A cell's name without its flavour, and the flavour: SL (super-low
+# threshold, fastest), L or R (regular, slowest).
+proc flavour_of {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base flavour]} {
+    return [list $base $flavour]
+  }
+  return {}
+}
+proc swap_flavour {inst flavour} {
+  lassign [flavour_of [[$inst getMaster] getName]] base
+  set master [[ord::get_db] findMaster $base$flavour]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $master
+  return 1
+}
+set swaps [dict create slew 0 hold 0 undone 0]
+
+# slew
+# The pins over the SDC's slew limit, as the timer lists them; the count must
+# match its own, or the stage stops.
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -digits 1
+  set text [utl::teeStringEnd]
+  set pins [regexp -all -inline -line {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+ \(VIOLATED\)$} $text]
+  set pins [lmap {line pin} $pins { set pin }]
+  set count [sta::max_slew_violation_count]
+  if {[llength $pins] != $count} {
+    error "read [llength $pins] slew violations from the report, the timer counts $count"
+  }
+  return $pins
+}
+set block [ord::get_db_block]
+set violators [slew_violators]
+puts "slew: [llength $violators] pins over the limit"
+foreach name $violators {
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} continue
+  set driver ""
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver [$candidate getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+  lassign [flavour_of [[$driver getMaster] getName]] base flavour
+  if {$flavour eq "" || $flavour eq "SL"} continue
+  if {[swap_flavour $driver SL]} {
+    puts "  [$driver getName] to SLVT, for $name"
+    dict incr swaps slew
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+puts "slew: [llength [slew_violators]] pins over the limit after [dict get $swaps slew] swaps"
 
-# Wires of every net whose pins changed or moved are removed and routed again.
-set after [net_shapes]
-set rerouted 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# setup, with the test controls as the functional SDC holds them
+set setup_margin 15
+repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 -verbose
+report_corners "after setup swaps"
+
+# hold
+# Cells of a path's data part, from the endpoint back to the launching
+# register or port.
+proc data_cells {path_end} {
+  set cells {}
+  foreach pin [lrange [[$path_end path] pins] 1 end] {
+    if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL" || $inst eq ""} break
+    if {$inst in $cells} continue
+    lappend cells $inst
+    if {[[$inst getMaster] isSequential]} break
   }
-  incr rerouted
+  return $cells
 }
-puts "ECO: $rerouted nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
+proc endpoint_hold_slack {pin} {
+  set ends [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+  if {![llength $ends]} {
+    return 1e30
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+set hold_margin 5
+for {set pass 1} {$pass <= 3} {incr pass} {
+  # Endpoints and cells are read before any swap: a swap leaves the timer's
+  # path objects stale.
+  set work {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+    lappend work [list [[$path_end vertex] pin] [lmap inst [data_cells $path_end] { $inst getName }]]
+  }
+  puts "hold pass $pass: [llength $work] endpoints below $hold_margin ps"
+  if {![llength $work]} break
+  foreach item $work {
+    lassign $item endpoint cells
+    foreach name $cells {
+      if {[endpoint_hold_slack $endpoint] >= $hold_margin} break
+      set inst [$block findInst $name]
+      lassign [flavour_of [[$inst getMaster] getName]] base flavour
+      if {$flavour eq "" || $flavour eq "R"} continue
+      set next [dict get {SL L L R} $flavour]
+      set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      set old [$inst getMaster]
+      if {![swap_flavour $inst $next]} continue
+      set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      if {$setup_after < min($setup_before, $setup_margin) - 0.01} {
+        $inst swapMaster $old
+        dict incr swaps undone
+      } else {
+        dict incr swaps hold
+      }
+    }
+  }
+}
 
-set_thread_count $detail_route_threads
-detailed_route \
-  -output_drc $build/reports/eco_drc.rpt \
-  -droute_end_iter 64 \
-  -or_seed 1 \
-  -verbose 1
-check_antennas -report_file $build/reports/eco_antennas.rpt
+report_corners "after the ECO"
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
+puts "ECO swaps besides the resizer's setup swaps: $swaps"
 
-filler_placement $fillers
-global_connect
-check_supplies
+# Nothing moved and no cell changed its size.
+if {[footprints] ne $before} {
+  error "the ECO moved or resized a cell"
+}
+# The routes still reach every macro pin.
+set opens [open_block_pins]
+if {[llength $opens]} {
+  error "[llength $opens] macro pins not reached after the ECO"
+}
 
 write_db $build/5_4_eco.odb

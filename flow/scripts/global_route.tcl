@@ -1,6 +1,6 @@
 # Global route, with repair against the routed estimates
 source [file join [file dirname [info script]] corners.tcl]
-read_db $build/4_1_cts.odb
+read_db $build/4_2_shift_hold.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 unset_case_analysis [get_ports {scan_en mbist_mode}]
@@ -34,6 +34,44 @@ proc route_globally {round} {
     error "global route left an overflow of $overflow ($round); map in $congestion_report"
   }
 }
+# input ports without a buffer
+# The placement stage buffers every input port, but electrical repair
+# rebuilds the nets of the test controls (scan_en, mbist_mode) as trees
+# with the port driving cells of its own. Every input port whose wire
+# reaches anything but a single buffer gets one here, at the port, ahead of
+# routing and repair.
+proc buffer_bare_inputs {cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set pin [$bterm getBBox]
+    set name "port_buffer_[$bterm getName]"
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block ${name}_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    puts "port buffer for [$bterm getName] ([llength $loads] loads)"
+    incr added
+  }
+  return $added
+}
+if {[buffer_bare_inputs BUFx4_ASAP7_75t_R]} {
+  detailed_placement
+}
+
 route_globally "before repair"
 
 # repair on the global routes
@@ -43,9 +81,14 @@ route_globally "before repair"
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+# Margins for the step from global to detailed routes: on the first routed
+# database the worst setup slack at SS fell from -24.9 ps at the end of this
+# stage to -39.2 ps, and the worst hold slack at FF from -1.6 ps to -6.2 ps.
+# The hold margin stays small: with scan_en free every scan input is a short
+# path, and a wide margin would buffer thousands of them.
 repair_design
-repair_timing -setup -repair_tns 100
-repair_hold 10
+repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_hold 15
 detailed_placement
 route_globally "after repair"
 

@@ -9,6 +9,15 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 set_dont_use $dont_use
 set_dont_use {TAPCELL* TIE*}
 
+# input ports
+# Sign-off's electrical check wants a buffer at every port that switches.
+# The first routed database had 44 input ports (ahb_haddr among them) whose
+# wire went straight to logic, so every input but the clocks gets a buffer
+# of its own here, ahead of electrical repair. The check found no output
+# port without one.
+buffer_ports -inputs
+detailed_placement
+
 # slew, capacitance, fanout and long wires
 # scan_en reaches every scan flop and clock gate (over 10,000 pins) and
 # mbist_mode every collar. The functional SDC holds them by case analysis,
