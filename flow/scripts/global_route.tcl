@@ -3,7 +3,11 @@ source [file join [file dirname [info script]] corners.tcl]
 read_db $build/4_2_shift_hold.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
-unset_case_analysis [get_ports {scan_en mbist_mode}]
+# Memory BIST runs at the functional period, so mbist_mode is left free.
+# scan_en stays at 0 for setup, as the functional SDC reads: with it free,
+# the shift paths' crossings into fab_clk registers (at the functional
+# period, where they never run) were among the worst paths of the repair.
+unset_case_analysis [get_ports mbist_mode]
 set_wire_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Capacity held back for detailed routing. With a quarter held back on M2
@@ -88,7 +92,10 @@ report_worst_slack -min -digits 1
 # path, and a wide margin would buffer thousands of them.
 repair_design
 repair_timing -setup -setup_margin 20 -repair_tns 100
+# Hold with scan_en free as well, so that the shift paths keep their repair.
+unset_case_analysis [get_ports scan_en]
 repair_hold 15
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 route_globally "after repair"
 
