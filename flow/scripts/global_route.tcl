@@ -39,11 +39,11 @@ proc route_globally {round} {
   }
 }
 # input ports without a buffer
-# The placement stage buffers every input port, but electrical repair
-# rebuilds the nets of the test controls (scan_en, mbist_mode) as trees
-# with the port driving cells of its own. Every input port whose wire
-# reaches anything but a single buffer gets one here, at the port, ahead of
-# routing and repair.
+# The placement stage buffers every input port, but later repair undoes some
+# of it: electrical repair rebuilds the nets of the test controls (scan_en,
+# mbist_mode) as trees with the port driving cells of its own, and setup
+# repair removes buffers. Every input port whose wire reaches anything but a
+# single buffer gets one here, at the port, ahead of routing and repair.
 proc buffer_bare_inputs {cell} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -56,7 +56,7 @@ proc buffer_bare_inputs {cell} {
     if {![llength $loads]} continue
     if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
     set pin [$bterm getBBox]
-    set name "port_buffer_[$bterm getName]"
+    set name "port_buffer_$added"
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation [$pin xMin] [$pin yMin]
     $buffer setPlacementStatus PLACED
@@ -75,6 +75,18 @@ proc buffer_bare_inputs {cell} {
 if {[buffer_bare_inputs BUFx4_ASAP7_75t_R]} {
   detailed_placement
 }
+# The setup repair of the earlier stages removed the port buffer of 137
+# rx_data and db_data inputs (paths with 722 and 450 ps of outside delay),
+# so the repair here may neither remove nor resize a port buffer.
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [[$bterm getNet] getSigType] eq "CLOCK"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    lappend port_buffers [sta::find_instance [[$iterm getInst] getName]]
+  }
+}
+set_dont_touch $port_buffers
+puts "port buffers held: [llength $port_buffers]"
 
 route_globally "before repair"
 
