@@ -54,7 +54,8 @@ proc buffer_bare_inputs {cell} {
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
     set loads [$net getITerms]
     if {![llength $loads]} continue
-    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    # a buffer or a hold repair's delay cell, both buffers by function
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
     set pin [$bterm getBBox]
     set name "port_buffer_$added"
     set buffer [odb::dbInst_create $block $master $name]
@@ -75,9 +76,8 @@ proc buffer_bare_inputs {cell} {
 if {[buffer_bare_inputs BUFx4_ASAP7_75t_R]} {
   detailed_placement
 }
-# The setup repair of the earlier stages removed the port buffer of 137
-# rx_data and db_data inputs (paths with 722 and 450 ps of outside delay),
-# so the repair here may neither remove nor resize a port buffer.
+# The repair here may neither remove nor resize a port's buffer, so that
+# every input keeps one to the end.
 set port_buffers {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [[$bterm getNet] getSigType] eq "CLOCK"} continue
