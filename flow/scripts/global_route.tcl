@@ -76,17 +76,6 @@ proc buffer_bare_inputs {cell} {
 if {[buffer_bare_inputs BUFx4_ASAP7_75t_R]} {
   detailed_placement
 }
-# The repair here may neither remove nor resize a port's buffer, so that
-# every input keeps one to the end.
-set port_buffers {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [[$bterm getNet] getSigType] eq "CLOCK"} continue
-  foreach iterm [[$bterm getNet] getITerms] {
-    lappend port_buffers [sta::find_instance [[$iterm getInst] getName]]
-  }
-}
-set_dont_touch $port_buffers
-puts "port buffers held: [llength $port_buffers]"
 
 route_globally "before repair"
 
@@ -108,6 +97,10 @@ repair_timing -setup -setup_margin 20 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_hold 15
 set_case_analysis 0 [get_ports scan_en]
+# Setup repair may take a port's buffer out again; it goes back in. (Holding
+# the port buffers with set_dont_touch stopped hold repair, which could not
+# buffer a port whose one load was held: RSZ-3009.)
+buffer_bare_inputs BUFx4_ASAP7_75t_R
 detailed_placement
 route_globally "after repair"
 
