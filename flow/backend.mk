@@ -4,8 +4,9 @@
 VIEWS_DIR ?= build/views
 CORNER_SCRIPTS := flow/scripts/corners.tcl
 
-# Set ECO=1 to take the final database from the ECO stage.
-ECO ?= 0
+# The final database comes from the ECO stage; ECO=0 takes the filled
+# database as it is.
+ECO ?= 1
 FINAL_SOURCE := $(if $(filter 1,$(ECO)),5_4_eco,5_3_fill)
 
 .PHONY: stitch cts shift_hold groute droute fill final eco views routed-image
