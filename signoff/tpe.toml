@@ -122,9 +122,9 @@ reason = "the AHB command registers (u_ahb, named by their output nets in the fl
 
 [[crossing]]
 scheme = "other"
-from = ["cmd_inject"]
+from = ["u_fab_reset_sync.delayed"]
 to = ["scan_out"]
-reason = "the fab_clk scan chain ends on a cmd_inject flop and the constraints time every scan_out against core_clk; outside shift the pin carries a value that nothing samples"
+reason = "the fab_clk scan chain ends on the fabric reset synchronizer's third flop (delayed, after stage2) and the constraints time every scan_out against core_clk; outside shift the pin carries a value that nothing samples"
 
 [[crossing]]
 scheme = "qualified"
