@@ -131,3 +131,32 @@ The worst path is the ``scan_in[15]`` crossing above (-91.4 ps). Among
 miss (-10.7 ps): their data leaves ``rx_data`` at 0 to 722 ps after the mean
 register's clock, and hold repair's HB4 delay cells, sized for the fast
 corner, take about twice as long at the slow one.
+
+Detailed route
+--------------
+
+On 13 threads, with a peak of 35.1 GB, the router took 2 h 17 min in all
+and ended with no violation (3 h 35 min and 2 markers on the previous
+routing, on 10 threads)::
+
+  pass 0  35 min  18,966 violations
+  pass 1  49 min   1,894
+  pass 2  23 min     910
+  pass 3  12 min      36
+  pass 4   8 min       8
+  pass 5   0.5 min     8
+  pass 6   4 min       0
+
+The macro pin check then found five pins of bank 4's lo macro that their
+nets' wires did not reach, the same macro as on the previous routing, and
+joined each with an M4 stub of 0.144 to 0.192 um::
+
+  macro pins not reached by the detailed routes: 5
+    u_ctx_bank.g_bank\[4\].u_sram_lo.u_macro/addr_in[0] (net12438): joined by a 0.192 um stub on M4
+    u_ctx_bank.g_bank\[4\].u_sram_lo.u_macro/addr_in[4] (net12444): joined by a 0.144 um stub on M4
+    ...
+  macro pins not reached after the stubs: 0
+
+Both times the pins lie on the mirrored macro's east edge, facing the hi
+macro of the pair, on nets that run on to the hi macro's pins on the same
+tracks. Why the router drops the stub there has not been traced.

@@ -101,7 +101,26 @@ puts "slew: [llength [slew_violators]] pins over the limit after [dict get $swap
 
 # setup, with the test controls as the functional SDC holds them
 set setup_margin 15
-repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 -verbose
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
+repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 \
+  -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal \
+  -skip_last_gasp -verbose
+# Even so the resizer sized two cells up on the first run of this stage, and
+# the footprint check below stopped it. A cell that changed more than its
+# flavour goes back to its old cell.
+set reverted 0
+foreach inst [$block getInsts] {
+  set old [dict get $masters [$inst getName]]
+  if {$old eq [$inst getMaster]} continue
+  if {[lindex [flavour_of [$old getName]] 0] ne [lindex [flavour_of [[$inst getMaster] getName]] 0]} {
+    $inst swapMaster $old
+    incr reverted
+  }
+}
+puts "setup: $reverted resized cells put back"
 report_corners "after setup swaps"
 
 # hold

@@ -155,7 +155,7 @@ The test command, which CI runs (13.5 minutes on this machine alone for commit f
 | `make place report image` | synthesis to the placed database under build/flow, timing per mode, the picture |
 | `make congestion` | a global-route probe of the placed design with congestion maps |
 | `make model` | both protocol models and the variants that must fail |
-| `make signoff` | the whole flow to GDS, the own checks on the final netlist and the full `signoff run` |
+| `make signoff` | the whole flow to GDS (through the threshold-swap ECO stage; `ECO=0` skips it), the own checks on the final netlist and the full `signoff run` |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off |
 | `make routed-image` | a picture of the routed GDS, wires on M3 to M7 |
 
