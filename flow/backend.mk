@@ -4,9 +4,11 @@
 VIEWS_DIR ?= build/views
 CORNER_SCRIPTS := flow/scripts/corners.tcl
 
-# The final database comes from the ECO stage; ECO=0 takes the filled
-# database as it is.
-ECO ?= 1
+# Set ECO=1 to take the final database from the ECO stage. Its threshold
+# swaps removed the routes of the nets on the swapped cells (130 nets open
+# in sign-off's LVS on the second routing), so the filled database is the
+# default until the stage keeps them.
+ECO ?= 0
 FINAL_SOURCE := $(if $(filter 1,$(ECO)),5_4_eco,5_3_fill)
 
 .PHONY: stitch cts shift_hold groute droute fill final eco views routed-image

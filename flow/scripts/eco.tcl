@@ -38,6 +38,12 @@ proc footprints {} {
   return [lsort $found]
 }
 set before [footprints]
+set routed_nets {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    lappend routed_nets [$net getName]
+  }
+}
 
 # The resizer reports each swap to the global router, which needs its
 # incremental mode open for that. Nothing is routed again.
@@ -183,6 +189,18 @@ puts "ECO swaps besides the resizer's setup swaps: $swaps"
 # Nothing moved and no cell changed its size.
 if {[footprints] ne $before} {
   error "the ECO moved or resized a cell"
+}
+# Every net that was routed still is. On the second routing the swaps left
+# 130 nets of swapped cells without their routes, which only sign-off's LVS
+# check found.
+set unrouted {}
+foreach name $routed_nets {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets lost their routes in the ECO, among them [lrange $unrouted 0 4]"
 }
 # The routes still reach every macro pin.
 set opens [open_block_pins]
