@@ -160,3 +160,100 @@ joined each with an M4 stub of 0.144 to 0.192 um::
 Both times the pins lie on the mirrored macro's east edge, facing the hi
 macro of the pair, on nets that run on to the hi macro's pins on the same
 tracks. Why the router drops the stub there has not been traced.
+
+ECO
+---
+
+``make fill eco final`` filled the routed database, extracted it, and ran
+the ECO stage on it. A cell of ASAP7 is drawn alike in its three threshold
+flavours but for the implant layer, so the stage swaps flavours only and the
+routing stays valid; buffers or larger cells would need the router again,
+which stopped on a routed database (above). Its first run stopped on its own
+check that nothing moved or changed size: ``repair_timing -sequence vt_swap``
+had changed sizes as well. The stage now puts such cells back (33 of the
+resizer's 49 changes) and keeps the threshold swaps. On the stage's own
+extraction of the filled database::
+
+  before the ECO slow setup: worst -33.0 ps, total -253.9 ps
+  before the ECO fast hold: worst -14.2 ps, total -219.3 ps
+  slew: 23 pins over the limit
+  slew: 9 pins over the limit after 9 swaps
+  after the ECO slow setup: worst -33.0 ps, total -297.0 ps
+  after the ECO slow hold: worst 12.3 ps, total 0.0 ps
+  after the ECO fast hold: worst -11.2 ps, total -101.0 ps
+
+116 hold swaps to slower flavours were kept and 6 undone for setup. Setup
+swaps could not move the worst path, the ``scan_in[15]`` crossing, and the
+hold swaps took 43 ps of setup TNS elsewhere, within the rule that no swap
+may lower the worst setup slack. The final stage's report, on its own
+extraction of the ECO database, reads::
+
+  final slow setup: worst -43.1 ps, total -222.5 ps
+  final slow hold: worst -2.5 ps, total -2.5 ps
+  final fast hold: worst -21.5 ps, total -132.6 ps
+
+with ``fab_result[74]``'s scan input (-43.1 ps), a ``pb_data`` port register
+(-26.6 ps), receive-buffer entries (-16.8 ps) and three ``pb_queue`` gate
+enables (-15.7 ps) as the worst setup paths and a receive-buffer entry as the
+worst hold path (-21.5 ps at FF).
+
+The full sign-off run on that database was stopped after 17 minutes, when
+its LVS check failed with 130 open nets (``pb_data[108]``: the driver's pin
+``does not reach port pb_data[108]``). The 130 nets had no wire at all in
+the ECO's database, while the filled database had theirs: the stage's swaps,
+which it makes with the global router's incremental mode open (without it
+the resizer's first swap crashed in the router's callback), left the nets of
+the swapped cells without their routes. The stage checked places and sizes
+only. It now also stops when a routed net loses its wire, and ``make final``
+takes the filled database unless ``ECO=1`` (commit 45545d2). The sign-off
+below is of the filled database, without the ECO.
+
+Sign-off of the routed design
+-----------------------------
+
+``make final`` (without the ECO) wrote the final database, DEF, netlist and
+GDS from the filled database, and the full ``signoff run --record`` ran on
+them (commit cbf63f3's pending list), which wrote runs/signoff.csv:
+
+============  ==============================================================
+Check         Result
+============  ==============================================================
+slack         setup -43.2 ps at SS in func and mbist (46 endpoints, -624 ps
+              in all), the worst the ``scan_in[15]`` crossing; the same path
+              misses by 43.2 ps in shift; hold -14.8 ps at FF (40 endpoints),
+              -3.5 ps at TT and -1.8 ps at SS, all from ``rx_data`` into
+              receive-buffer entries
+electrical    23 pins over the 320 ps slew limit at SS (worst 415.7 ps at the
+              ``pb_data`` output drivers ``_52611_`` and ``_52613_``); the
+              ``ahb_hreadyout`` output leaves from logic with no buffer
+============  ==============================================================
+
+LVS (every net closed, with the five joined pins), DRC, parasitics, clocks
+(every register clock pin within 60 ps of slew at TT), power, IR drop,
+gate simulation, equivalence, the RTL comparison, structure, crossings,
+placement, macros, grid, corners, sdc, constrained and exceptions pass.
+Routing passes too: no open among 66,234 signal nets, no violation, no
+short, and 878,602 um of wire (27,758 um on M7). Sign-off reads a clock
+latency of 550 ps, a skew of 188.7 ps, port registers within 46.0 ps of the
+mean (55.6 allowed), 156.8 mW at TT on the workload (143.2 mW of it the
+macros' stated figures) and IR drops of 1.31% on VDD and 0.83% on VSS, all
+estimates. Mutants 86.7% and 95%, coverage 99.6% of lines and 99.2% of
+branches. The run took 48 minutes; its verdict is SIGNOFF OPEN (26 passed;
+open: slack, electrical).
+
+The project's own checks on the final netlist pass: scan shift through all
+16 chains (46 bits through up to 636 flops), the four-state reset (8 control
+outputs known after release), no test logic on a macro read path (at most 6
+levels), and SLVT at 4.9% of 63,563 cells. ``make views`` wrote the hand-off
+views from the final database.
+
+.. image:: 2026-12-21-second-routing-routed.png
+
+Not run or not done
+-------------------
+
+The ECO stage is off (above). The constraint fix for the fab chain's scan
+ports, the slew of the ``pb_data`` output drivers and ``ahb_hreadyout``'s
+buffer need the flow again from the floorplan. The router's dropped stubs on
+bank 4's lo macro have not been traced. The static drop with the 576 nm M8
+straps passes sign-off's IR check (1.31%); it was not analysed further.

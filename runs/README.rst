@@ -22,6 +22,7 @@ Date        Run                              Stage       WNS ps   TNS ps      Ho
 2026-12-21  macro pins on tracks             global rt.  -67.1    -1,415.9    +4.6     0         25,278  n/a
 2026-12-21  frozen RTL, M2 and M3 held back  global rt.  -24.9    -192.9      -1.6     0         22,449  n/a
 2026-12-21  frozen RTL, routed (sign-off)    routed      -39.2    -448.0      -6.2     0         2       n/a
+2026-12-21  second routing (sign-off)       routed      -43.2    -624.2      -14.8    0         0       n/a
 ==========  ===============================  ==========  =======  ==========  =======  ========  ======  ========
 
 Hold is not meaningful before the clock tree and is left out there. The DRC
@@ -42,6 +43,7 @@ Records:
 * "Clock tree with branch padding on the current placement".
 * "First routing: macro pins on tracks, global route repaired twice".
 * "Frozen RTL routing: M2 and M3 held back at global route".
+* "Second routing: fixed grid and timer gap, port buffers, shift hold, ECO".
 
 signoff.csv holds the main figures of the last full sign-off run. It is
 written by ``signoff run signoff/tpe.toml --record`` and compared by the

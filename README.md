@@ -10,49 +10,51 @@ included. The block is built flat in ASAP7 from SystemVerilog with our own
 Yosys and OpenROAD scripts, one per stage, driven by make: 49,592 cells after
 synthesis and 20 SRAM macros.
 
-![routed layout](runs/2026-12-21-frozen-rtl-routed.png)
+![routed layout](runs/2026-12-21-second-routing-routed.png)
 
-The picture is the routed GDS of commit f26f3f0, wires on M3 to M7: context
-banks in four corner clusters, the timer macros at the east edge, and the
-logic in the cross of free core between them. runs/layout_place.png shows the
-placed design coloured by unit.
+The picture is the routed GDS of the flow of commit 45545d2 (the filled
+database of the second routing), wires on M3 to M7: context banks in four
+corner clusters, the timer macros at the east edge, and the logic in the
+cross of free core between them. runs/layout_place.png shows the placed
+design coloured by unit.
 
 ## Targets and results
 
-The design is **not signed off**. The frozen RTL has been taken from a clean
-synthesis to a routed, filled database and its GDS (`make fill final`, commit
-f26f3f0, run record "Frozen RTL routing"), and the full `signoff run` ran on
-it in all three modes, before any ECO. Its failures are the rows of
-signoff/pending. Later commits change the power grid (c2516b0) and the timer
-macros' spacing (c68dbdb) for the two layout faults that this run found, and
-have been run only through the power grid stage. Figures come from the
-routed build of commit f26f3f0 unless the table says otherwise. Timing rests
-on the typical-only SRAM view with a 10% derate, so all of it is an estimate.
+The design is **not signed off**. The frozen RTL has been taken through the
+flow of commit 45545d2 from the floorplan to a routed, filled database and its
+GDS (run record "Second routing"), and the full `signoff run --record` ran on
+it in all three modes. Its failures are the rows of signoff/pending: slack,
+electrical and size_limit. Figures come from that run unless the table says
+otherwise. Timing rests on the typical-only SRAM view with a 10% derate, so
+all of it is an estimate. The ECO stage is off (`ECO=0` by default): its
+threshold swaps left 130 nets without their routes, and the database signed
+off here is the filled one.
 
 | Target (requirements, item 4 and exit criteria) | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns | routed: setup WNS -39.2 ps, 43 endpoints, in func and mbist (cq_ready to the cq_data port register) | `signoff run`, slack |
-| Hold, at every corner | 0 | routed: -6.2 ps at FF in func and mbist (67 endpoints); -39.4 ps at SS in shift, fab_rst_n to its synchronizer | `signoff run`, slack |
-| Fabric clock and scan shift | 2.5 ns, 10 ns | met in every mode and corner | `signoff run`, slack |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns | setup WNS -43.2 ps, 46 endpoints, TNS -624 ps, in func and mbist; the worst is the scan_in[15] crossing into the fab_clk chain, which the constraints budget against core_clk | `signoff run`, slack |
+| Hold, at every corner | 0 | -14.8 ps at FF (40 endpoints), -3.5 ps at TT, -1.8 ps at SS, all rx_data into receive-buffer entries; the shift-mode reset hold is met | `signoff run`, slack |
+| Fabric clock and scan shift | 2.5 ns, 10 ns | fab_clk met; shift setup misses by 43.2 ps on the same scan_in[15] bound | `signoff run`, slack |
 | Port budgets, uncertainty, modes | as the locked limits | pass (sdc, constrained, exceptions) | `signoff run` |
-| Port registers near the mean clock arrival | 5% of the period | pass at every corner | `signoff run`, clocks |
-| Clock-pin slew at TT | 60 ps | 87.9 ps on 3 of 10,075 pins | `signoff run`, clocks |
-| Data slew | 320 ps | 15 pins over at SS (worst 587 ps) | `signoff run`, electrical |
+| Port registers near the mean clock arrival | 5% of the period | pass at every corner (46.0 ps of 55.6 for core_clk at SS) | `signoff run`, clocks |
+| Clock-pin slew at TT | 60 ps | pass, worst 56.7 ps | `signoff run`, clocks |
+| Data slew | 320 ps | 23 pins over at SS (worst 415.7 ps, output port drivers of pb_data) | `signoff run`, electrical |
+| A buffer at every port | every port | all inputs; one output, ahb_hreadyout, leaves from logic | `signoff run`, electrical |
 | Events per kcycle | at least 1,000 | 1,000 | bench run workload |
 | Response latency | at most 8 cycles | 7 | bench run latency |
 | MBIST of all 20 macros | at most 12,000 cycles | 10,505 on RTL and in the gate simulation of the routed netlist | bench run mbist, `signoff run`, gatesim |
-| SLVT share | at most 32% | 3.9% of 61,967 cells on the routed netlist | checks/vt_mix.sh |
+| SLVT share | at most 32% | 4.9% of 63,563 cells on the routed netlist | checks/vt_mix.sh |
 | Outline | 1.6:1 at 53% | 315.360 x 197.100 um die (62,157 um2), 53.2% at the floorplan | flow/settings.tcl, check_floorplan |
 | Pin edges and layers | as specified; signals M1 to M7 | held by check_floorplan | CI |
-| Global route | no overflow | 0 before and after repair, 25.3% of capacity | runs/2026-12-21-frozen-rtl-routing.rst |
-| Detailed route | no violation | 2 spacing markers (timer macro edge pins) and 4 open nets | `signoff run`, routing |
-| LVS | every pin on its net | 4 nets open to bank 4's lo macro | `signoff run`, lvs |
-| DRC | no class beyond a stock block's | M6.W.2 (482) and V7.M7.EN.1 (86) at the grid's via stacks | `signoff run`, drc |
-| Static IR drop | 3% per rail | 0.70% VDD, 0.52% VSS | `signoff run`, ir |
-| Power on the workload | none set | 156.6 mW at TT, 143.2 mW of it the macros' stated figures (estimate) | `signoff run`, power |
+| Global route | no overflow | 0 before and after repair, 24.5% of capacity | runs/2026-12-21-second-routing.rst |
+| Detailed route | no violation | 0 after 7 passes (2 h 17 min on 13 threads); 5 macro pins joined by the flow's pin check | `signoff run`, routing |
+| LVS | every pin on its net | pass | `signoff run`, lvs |
+| DRC | no class beyond a stock block's | pass | `signoff run`, drc |
+| Static IR drop | 3% per rail | 1.31% VDD, 0.83% VSS (estimate) | `signoff run`, ir |
+| Power on the workload | none set | 156.8 mW at TT, 143.2 mW of it the macros' stated figures (estimate) | `signoff run`, power |
 | Scan chains | at most 16 of at most 650 | 16 chains, at most 636 flops; all shift on the routed netlist | checks/scan_shift.sh |
 | Four-state reset | no unknown control output | 8 outputs known after release, routed netlist | checks/four_state_reset.sh |
-| No test logic between macro read data and first flop | none | none on the routed netlist, at most 7 levels | checks/read_path.sh |
+| No test logic between macro read data and first flop | none | none on the routed netlist, at most 6 levels | checks/read_path.sh |
 | Mutants | 85% of 30, 70% of 20 more | 86.7% and 95% | `signoff run`, mutants |
 | Coverage | 90% of lines and branches | 99.6% and 99.2% | `signoff run`, coverage |
 
@@ -63,11 +65,14 @@ Closed:
   `make model`), with the six cases of the second review fixed in the design.
 - The full RTL at `WB_DEPTH` 6 and its self-checking bench: all twelve runs
   pass on RTL and on the routed netlist.
-- The flow from synthesis to a routed, filled database, DEF, netlist and GDS.
-  On it, sign-off's lock, design, bench, coverage, mutants, gatesim, size,
-  equiv, rtl, structure, crossings, placement, macros, grid, antenna, power,
-  ir, corners, sdc, constrained and exceptions checks pass, and so do our own
-  scan shift, four-state reset, read path and Vt checks.
+- The flow from synthesis to a routed, filled database, DEF, netlist and GDS,
+  with scan stitching, both clock trees, a hold stage in the shift
+  constraints, the macro pin check after detailed routing, fill and the final
+  stage. On the second routing, sign-off's lock, design, bench, coverage,
+  mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros,
+  grid, routing, lvs, drc, parasitics, clocks, power, ir, corners, sdc,
+  constrained, exceptions and goals checks pass (SIGNOFF OPEN, 26 passed), and so do our own scan shift, four-state reset, read path and
+  Vt checks.
 
 RTL freeze is declared at commit f94725d, after the port register change that
 the first routing called for. The frozen outline is a die of 315.360 x
@@ -77,27 +82,33 @@ um2 of cells and macros that the frozen RTL synthesizes to. From here on, an RTL
 needs a reason from a report, a review or a failing test, and CI runs coverage.
 
 Open, each a row of signoff/pending:
-- Routing: 2 M4 spacing markers at the abutted timer macros' edge pins
-  (fixed in the floorplan of commit c68dbdb, not yet routed).
-- LVS and parasitics: 4 address nets of bank 4's lo macro are open in the
-  GDS; the cause has not been traced yet.
-- DRC: the power grid's M5-to-M8 via stacks break M6.W.2 and V7.M7.EN.1
-  (fixed in the grid of commit c2516b0, not yet routed).
-- Timing: setup -39.2 ps at SS, hold -6.2 ps at FF, and a shift-mode hold
-  miss of -39.4 ps on the fabric reset pin, which the flow does not repair
-  because it repairs against the functional constraints only. The ECO stage
-  has never run.
-- Electrical and clocks: 15 data pins over the slew limit, 44 input ports
-  with no buffer, and 3 register clock pins at 87.9 ps of slew at TT.
-- Clock tree: `core_clk` skew is 191 ps at SS, and the macros lead the mean
-  register by 46.5 to 73.2 ps at SS and 23.9 to 41.2 ps at FF instead of about
-  50 (R9). No sign-off check fails on these.
-- Detailed routing takes 3.5 hours on 10 threads, most of it in the first
-  three passes.
-- The hand-off views (`make views`) have not been written from this database.
-- The fab_clk scan chain's `scan_out` is timed against `core_clk` in the
-  functional constraints; sign-off takes it as a listed crossing (scheme
-  other) on its reason alone.
+- Timing: setup -43.2 ps at SS. The worst path is a constraint fault, not a
+  design one: the constraints give every scan port its budget against
+  core_clk's mean register, so scan_in[15], which starts the fab_clk chain, is
+  a core-to-fab crossing under its 1000 ps bound in every mode and arrives at
+  1002 ps before any wire. The fix is a fab_clk budget for scan_in[15] and
+  scan_out[15]; it changes the constraints and so reruns the flow from the
+  floorplan. Then a pb_data port register, receive-buffer entries and
+  pb_queue gate enables, within 27 ps. Hold misses by up to 14.8 ps at FF on
+  rx_data into the receive-buffer entries.
+- Electrical: 23 pins over the slew limit after routing (the pb_data output
+  drivers are the worst), and the ahb_hreadyout output leaves from logic
+  without a buffer.
+- The ECO stage: its threshold swaps, made with the global router's
+  incremental mode open, left the nets of the swapped cells without routes
+  (130 nets open in LVS). It now stops on that, and is off by default.
+  Buffers and larger cells need the detailed router on a routed database,
+  which stopped there (DRT-1231).
+- Clock tree: core_clk skew 188.5 ps at SS in the flow's own report; the
+  branch of timer macro 0's read gate sets the padding target 60 ps after the
+  next branch, so the mean insertion delay is 602 ps; the macros lead the
+  mean register by 39.9 to 77.7 ps at SS instead of about 50 (R9).
+- The router drops the M4 stub of some address pins on bank 4's lo macro
+  (4 on the first routing, 5 on the second); the flow's pin check joins them,
+  but the cause has not been traced.
+- The hand-off views: `make views` wrote GDS, LEF, netlist, Liberty and SPEF
+  at the three corners and each mode's SDC from this database, each Liberty
+  in a session of its own; no tool has read them back yet.
 - The cell count is 49,592, 3.3% over the planned 48,000, while the locked
   limit plans 96,000 (size_limit in signoff/pending). `WB_DEPTH` stays at 6,
   the value nearest 48,000 at the first synthesis.
@@ -145,7 +156,7 @@ signed off. `make model` also needs Debian's `rumur`.
 
 ## Commands
 
-The test command, which CI runs (13.5 minutes on this machine alone for commit f94725d; 23.8 minutes for commit c68dbdb in a clean clone, at low priority beside a full sign-off run):
+The test command, which CI runs (13.5 minutes on this machine alone for commit f94725d; in clean clones, 15.7 minutes for commit 04daf5a beside a global route and 28.9 minutes for commit bf66fea at low priority beside a full sign-off run and the hand-off views):
 
     make ci
 
