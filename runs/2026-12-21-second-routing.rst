@@ -2,7 +2,9 @@ Second routing: fixed grid and timer gap, port buffers, shift hold, ECO
 ======================================================================
 
 This run takes the frozen RTL (commit f94725d) through the flow of commit
-6a75621 from the floorplan on: the power grid of c2516b0 and the timer gap of
+6a75621 from the floorplan on (the later commits up to 45545d2 change only
+the ECO stage and its default, so 45545d2's ``make signoff`` rebuilds the
+database signed off here): the power grid of c2516b0 and the timer gap of
 c68dbdb, which the previous record found necessary, and the changes below
 for the misses that its sign-off listed. Synthesis was reused (its inputs
 did not change). The flow ran with 6 threads and the detailed router with
