@@ -156,7 +156,7 @@ signed off. `make model` also needs Debian's `rumur`.
 
 ## Commands
 
-The test command, which CI runs (13.5 minutes on this machine alone for commit f94725d; in clean clones, 15.7 minutes for commit 04daf5a beside a global route and 28.9 minutes for commit bf66fea at low priority beside a full sign-off run and the hand-off views):
+The test command, which CI runs (13.5 minutes on this machine alone for commit f94725d; in clean clones, 15.2 minutes for commit 0efb0d7 alone, 15.7 minutes for commit 04daf5a beside a global route and 28.9 minutes for commit bf66fea at low priority beside a full sign-off run and the hand-off views):
 
     make ci
 
