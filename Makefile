@@ -98,7 +98,7 @@ global_place: $(B)/3_1_global_place.odb
 
 # placement with repair
 $(B)/3_2_place.stamp: $(B)/3_1_global_place.odb FORCE
-	$(call stamp,synthesis|placement|routing,$(B)/3_1_global_place.odb flow/scripts/open.tcl flow/scripts/place.tcl $(CONSTRAINTS))
+	$(call stamp,synthesis|placement|routing,$(B)/3_1_global_place.odb flow/scripts/open.tcl flow/scripts/place.tcl flow/scripts/port_buffers.tcl $(CONSTRAINTS))
 
 $(B)/3_2_place.odb: $(B)/3_2_place.stamp
 	$(call run,$(OPENROAD) flow/scripts/place.tcl,3_2_place)

@@ -42,7 +42,7 @@ shift_hold: $(B)/4_2_shift_hold.odb
 
 # global route
 $(B)/5_1_global_route.stamp: $(B)/4_2_shift_hold.odb FORCE
-	$(call stamp,synthesis|routing,$(B)/4_2_shift_hold.odb $(CORNER_SCRIPTS) flow/scripts/global_route.tcl $(CONSTRAINTS))
+	$(call stamp,synthesis|routing,$(B)/4_2_shift_hold.odb $(CORNER_SCRIPTS) flow/scripts/global_route.tcl flow/scripts/port_buffers.tcl $(CONSTRAINTS))
 
 $(B)/5_1_global_route.odb: $(B)/5_1_global_route.stamp
 	$(call run,$(OPENROAD) flow/scripts/global_route.tcl,5_1_global_route)

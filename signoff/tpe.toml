@@ -24,9 +24,10 @@ sdc = ["flow/constraints/tpe_shift.sdc"]
 name = "mbist"
 sdc = ["flow/constraints/tpe_mbist.sdc"]
 
-# Ports beyond the specification's budgets: the test ports on core_clk in
-# every mode, every port at the tester's budget in scan shift, and the
-# drivers and loads that the SDC sets.
+# Ports beyond the specification's budgets: the test ports in every mode
+# (scan port pair 15 against fab_clk, whose chain it carries, the rest
+# against core_clk), every port at the tester's budget in scan shift, and
+# the drivers and loads that the SDC sets.
 [[timing.port]]
 name = "scan_in*"
 input_ns = [0.0, 0.4]
@@ -119,12 +120,6 @@ scheme = "qualified"
 from = ["cmd_opcode", "cmd_qp", "cmd_index", "cmd_inject", "cmd_data"]
 to = ["core_cmd_*"]
 reason = "the AHB command registers (u_ahb, named by their output nets in the flat netlist) are held while the request is high, and the core copies them behind the synchronized request"
-
-[[crossing]]
-scheme = "other"
-from = ["u_fab_reset_sync.delayed"]
-to = ["scan_out"]
-reason = "the fab_clk scan chain ends on the fabric reset synchronizer's third flop (delayed, after stage2) and the constraints time every scan_out against core_clk; outside shift the pin carries a value that nothing samples"
 
 [[crossing]]
 scheme = "qualified"

@@ -58,12 +58,23 @@ set_input_delay {*}$core_outside -min 0 [get_ports cq_ready]
 set_output_delay {*}$core_outside -max 500 [get_ports {cq_valid cq_data[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {cq_valid cq_data[*]}]
 
-# test, core_clk
+# test
 # The chains exist in every mode once stitched, so their ports are timed in each.
-set_input_delay {*}$core_outside -max 400 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 400 [get_ports {scan_out[*] mbist_done mbist_fail}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*] mbist_done mbist_fail}]
+# Chains 0 to 14 shift core_clk registers and chain 15 the fab_clk registers
+# (the stitch puts fab_clk's one chain on the last port pair), so each pair
+# is budgeted against the clock of the registers it reaches.
+set core_scan_in [get_ports [lmap i {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} { format {scan_in[%d]} $i }]]
+set core_scan_out [get_ports [lmap i {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} { format {scan_out[%d]} $i }]]
+set fab_scan_in [get_ports {scan_in[15]}]
+set fab_scan_out [get_ports {scan_out[15]}]
+set_input_delay {*}$core_outside -max 400 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 400 [concat $core_scan_out [get_ports {mbist_done mbist_fail}]]
+set_output_delay {*}$core_outside -min 0 [concat $core_scan_out [get_ports {mbist_done mbist_fail}]]
+set_input_delay {*}$fab_outside -max 400 $fab_scan_in
+set_input_delay {*}$fab_outside -min 0 $fab_scan_in
+set_output_delay {*}$fab_outside -max 400 $fab_scan_out
+set_output_delay {*}$fab_outside -min 0 $fab_scan_out
 
 # AHB-Lite, fab_clk
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hready ahb_hwdata[*]}]

@@ -73,7 +73,8 @@ proc buffer_bare_inputs {cell} {
   }
   return $added
 }
-if {[buffer_bare_inputs BUFx4_ASAP7_75t_R]} {
+source [file join [file dirname [info script]] port_buffers.tcl]
+if {[buffer_bare_inputs BUFx4_ASAP7_75t_R] + [buffer_bare_outputs BUFx4_ASAP7_75t_R]} {
   detailed_placement
 }
 
@@ -91,7 +92,11 @@ report_worst_slack -min -digits 1
 # stage to -39.2 ps, and the worst hold slack at FF from -1.6 ps to -6.2 ps.
 # The hold margin stays small: with scan_en free every scan input is a short
 # path, and a wide margin would buffer thousands of them.
-repair_design
+# Slew and capacitance keep a fifth of their limits in hand: on the second
+# routed database 23 pins were over the 320 ps slew limit after detailed
+# routing (the worst 415.7 ps, pb_data port drivers on long wires) although
+# this repair had met the limit on the global routes.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 20 -repair_tns 100
 # Hold with scan_en free as well, so that the shift paths keep their repair.
 unset_case_analysis [get_ports scan_en]
@@ -101,6 +106,7 @@ set_case_analysis 0 [get_ports scan_en]
 # the port buffers with set_dont_touch stopped hold repair, which could not
 # buffer a port whose one load was held: RSZ-3009.)
 buffer_bare_inputs BUFx4_ASAP7_75t_R
+buffer_bare_outputs BUFx4_ASAP7_75t_R
 detailed_placement
 route_globally "after repair"
 

@@ -13,9 +13,11 @@ set_dont_use {TAPCELL* TIE*}
 # Sign-off's electrical check wants a buffer at every port that switches.
 # The first routed database had 44 input ports (ahb_haddr among them) whose
 # wire went straight to logic, so every input but the clocks gets a buffer
-# of its own here, ahead of electrical repair. The check found no output
-# port without one.
+# of its own here, ahead of electrical repair. Outputs that leave from logic
+# get one too (port_buffers.tcl).
 buffer_ports -inputs
+source [file join [file dirname [info script]] port_buffers.tcl]
+buffer_bare_outputs BUFx4_ASAP7_75t_R
 detailed_placement
 
 # slew, capacitance, fanout and long wires

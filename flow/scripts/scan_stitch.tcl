@@ -199,6 +199,18 @@ foreach chain $chains {
   lappend keyed [list [expr {min([lindex $ends 0], [lindex $ends 2])}] $chain]
 }
 set chains [lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }]
+# The constraints time the last port pair, scan_in[15] and scan_out[15],
+# against fab_clk and the others against core_clk, so fab_clk's one chain
+# takes that pair whatever its place, and the core_clk chains take the rest
+# in order along the edge.
+set fab_chains [lsearch -all -inline -index 0 $chains fab_clk]
+set core_chains [lsearch -all -inline -index 0 -not $chains fab_clk]
+if {[llength $fab_chains] != 1 || [llength $chains] != $scan_max_chains} {
+  error "the constraints expect $scan_max_chains chains, one of them on fab_clk; stitching made [llength $chains] with [llength $fab_chains] on fab_clk"
+}
+set fab_index [expr {$scan_max_chains - 1}]
+set chains [concat $core_chains $fab_chains]
+set ports [concat [lsearch -all -inline -index 1 -not -integer $ports $fab_index] [lsearch -all -inline -index 1 -integer $ports $fab_index]]
 
 # stitch
 # SDFH has only QN, so the data inverts at every flop of a chain. scan_out
