@@ -4,11 +4,9 @@
 VIEWS_DIR ?= build/views
 CORNER_SCRIPTS := flow/scripts/corners.tcl
 
-# Set ECO=1 to take the final database from the ECO stage. Its threshold
-# swaps removed the routes of the nets on the swapped cells (130 nets open
-# in sign-off's LVS on the second routing), so the filled database is the
-# default until the stage keeps them.
-ECO ?= 0
+# The final database comes from the ECO stage, whose threshold swaps keep
+# every route. ECO=0 takes the filled database as it is.
+ECO ?= 1
 FINAL_SOURCE := $(if $(filter 1,$(ECO)),5_4_eco,5_3_fill)
 
 .PHONY: stitch cts shift_hold groute droute fill final eco views routed-image
@@ -42,7 +40,7 @@ shift_hold: $(B)/4_2_shift_hold.odb
 
 # global route
 $(B)/5_1_global_route.stamp: $(B)/4_2_shift_hold.odb FORCE
-	$(call stamp,synthesis|routing,$(B)/4_2_shift_hold.odb $(CORNER_SCRIPTS) flow/scripts/global_route.tcl flow/scripts/port_buffers.tcl $(CONSTRAINTS))
+	$(call stamp,synthesis|routing,$(B)/4_2_shift_hold.odb $(CORNER_SCRIPTS) flow/scripts/global_route.tcl flow/scripts/port_buffers.tcl flow/scripts/hold_cells.tcl $(CONSTRAINTS))
 
 $(B)/5_1_global_route.odb: $(B)/5_1_global_route.stamp
 	$(call run,$(OPENROAD) flow/scripts/global_route.tcl,5_1_global_route)
@@ -72,7 +70,7 @@ $(B)/5_3_fill.spef: $(B)/5_3_fill.odb flow/scripts/extract.tcl
 	$(call run,env EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/scripts/extract.tcl,5_3_extract)
 
 $(B)/5_4_eco.stamp: $(B)/5_3_fill.odb $(B)/5_3_fill.spef FORCE
-	$(call stamp,synthesis|routing|detail,$(B)/5_3_fill.odb $(B)/5_3_fill.spef $(CORNER_SCRIPTS) flow/scripts/pin_check.tcl flow/scripts/eco.tcl $(CONSTRAINTS))
+	$(call stamp,synthesis|routing|detail,$(B)/5_3_fill.odb $(B)/5_3_fill.spef $(CORNER_SCRIPTS) flow/scripts/pin_check.tcl flow/scripts/hold_cells.tcl flow/scripts/eco.tcl $(CONSTRAINTS))
 
 $(B)/5_4_eco.odb: $(B)/5_4_eco.stamp
 	$(call run,$(OPENROAD) flow/scripts/eco.tcl,5_4_eco)

@@ -1,17 +1,18 @@
 # ECO on the filled, routed database: threshold-voltage swaps
 # Each ASAP7 cell is drawn alike in its three threshold flavours but for the
 # implant layer, so a swap keeps every cell's place, pins and wires, and the
-# routing stays as the detailed router left it. Buffers and larger cells
-# would need the router again, and on a routed database it stops on pins
-# that it cannot reach (DRT-1231), so they are left out. The swaps are made
-# against the extracted parasitics of the filled database:
+# routing stays as the detailed router left it. The swaps are made against
+# the extracted parasitics of the filled database:
 # - each net over the slew limit gets the fastest flavour of its driver;
-# - setup is repaired by swaps alone, with a margin for the difference
-#   between this extraction and sign-off's;
+# - each setup endpoint below the margin gets faster flavours of the cells
+#   on its data path, each kept only if it gains and hold stays above a floor;
 # - a hold miss gets slower flavours of the cells on its data path, one at a
 #   time, each kept only if setup stays within the margin.
+# Delay cells for what hold misses remain need the routers again, and are
+# off unless ECO_DELAY_CELLS=1 (see below).
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] pin_check.tcl]
+source [file join [file dirname [info script]] hold_cells.tcl]
 read_db $build/5_3_fill.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -45,9 +46,10 @@ foreach net [$block getNets] {
   }
 }
 
-# The resizer reports each swap to the global router, which needs its
-# incremental mode open for that. Nothing is routed again.
-global_route -start_incremental -allow_congestion
+# No global route is opened in this session: with the router's incremental
+# mode open, the swaps of the second routing's ECO took the routes off the
+# swapped cells' nets (130 nets, found by sign-off's LVS). Without it a swap
+# keeps every wire.
 
 # A cell's name without its flavour, and the flavour: SL (super-low
 # threshold, fastest), L or R (regular, slowest).
@@ -105,30 +107,6 @@ foreach name $violators {
 }
 puts "slew: [llength [slew_violators]] pins over the limit after [dict get $swaps slew] swaps"
 
-# setup, with the test controls as the functional SDC holds them
-set setup_margin 15
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [$inst getMaster]
-}
-repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 \
-  -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal \
-  -skip_last_gasp -verbose
-# Even so the resizer sized two cells up on the first run of this stage, and
-# the footprint check below stopped it. A cell that changed more than its
-# flavour goes back to its old cell.
-set reverted 0
-foreach inst [$block getInsts] {
-  set old [dict get $masters [$inst getName]]
-  if {$old eq [$inst getMaster]} continue
-  if {[lindex [flavour_of [$old getName]] 0] ne [lindex [flavour_of [[$inst getMaster] getName]] 0]} {
-    $inst swapMaster $old
-    incr reverted
-  }
-}
-puts "setup: $reverted resized cells put back"
-report_corners "after setup swaps"
-
 # hold
 # Cells of a path's data part, from the endpoint back to the launching
 # register or port.
@@ -142,14 +120,56 @@ proc data_cells {path_end} {
   }
   return $cells
 }
-proc endpoint_hold_slack {pin} {
-  set ends [find_timing_paths -path_delay min -to $pin -group_path_count 1]
-  if {![llength $ends]} {
-    return 1e30
-  }
-  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+# setup, with the test controls as the functional SDC holds them
+# The resizer's own threshold swaps (repair_timing -sequence vt_swap) changed
+# nothing on the second routing, so each endpoint below the margin gets
+# faster flavours of the cells on its data path, one cell at a time from the
+# endpoint back, each kept only if it gains at the endpoint and the worst
+# hold slack at either corner stays above its floor.
+proc worst_hold {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
+set setup_margin 15
+set hold_floor 5
+dict set swaps setup 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set work {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+    lappend work [list [[$path_end vertex] pin] [lmap inst [data_cells $path_end] { $inst getName }]]
+  }
+  puts "setup pass $pass: [llength $work] endpoints below $setup_margin ps"
+  if {![llength $work]} break
+  set changed 0
+  foreach item $work {
+    lassign $item endpoint cells
+    foreach name $cells {
+      set slack [endpoint_setup_slack $endpoint]
+      if {$slack >= $setup_margin} break
+      set inst [$block findInst $name]
+      lassign [flavour_of [[$inst getMaster] getName]] base flavour
+      if {$flavour eq "" || $flavour eq "SL"} continue
+      set next [dict get {R L L SL} $flavour]
+      set hold_before [worst_hold]
+      set old [$inst getMaster]
+      if {![swap_flavour $inst $next]} continue
+      if {[endpoint_setup_slack $endpoint] <= $slack + 0.05 || [worst_hold] < min($hold_before, $hold_floor) - 0.01} {
+        $inst swapMaster $old
+        dict incr swaps undone
+      } else {
+        dict incr swaps setup
+        incr changed
+      }
+    }
+  }
+  if {!$changed} break
+}
+report_corners "after setup swaps"
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+
 set hold_margin 5
+proc total_negative {side} {
+  return [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+}
 for {set pass 1} {$pass <= 3} {incr pass} {
   # Endpoints and cells are read before any swap: a swap leaves the timer's
   # path objects stale.
@@ -159,6 +179,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   puts "hold pass $pass: [llength $work] endpoints below $hold_margin ps"
   if {![llength $work]} break
+  set changed 0
   foreach item $work {
     lassign $item endpoint cells
     foreach name $cells {
@@ -168,39 +189,137 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       if {$flavour eq "" || $flavour eq "R"} continue
       set next [dict get {SL L L R} $flavour]
       set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      set tns_before [total_negative max]
+      set endpoint_before [endpoint_setup_slack $endpoint]
       set old [$inst getMaster]
       if {![swap_flavour $inst $next]} continue
-      set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
-      if {$setup_after < min($setup_before, $setup_margin) - 0.01} {
+      # A swap stays if the worst setup slack, the endpoint's own and the
+      # total negative setup slack all stay within the margin.
+      if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < min($setup_before, $setup_margin) - 0.01
+          || [endpoint_setup_slack $endpoint] < min($endpoint_before, $setup_margin) - 0.01
+          || [total_negative max] < $tns_before - 0.01} {
         $inst swapMaster $old
         dict incr swaps undone
       } else {
         dict incr swaps hold
+        incr changed
       }
     }
   }
+  if {!$changed} break
+}
+report_corners "after hold swaps"
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+puts "ECO swaps: $swaps"
+
+# Nothing moved and no cell changed its size.
+if {[footprints] ne $before} {
+  error "the swaps moved or resized a cell"
+}
+
+# hold, by delay cells
+# Endpoints still below the margin can get delay cells at their pins
+# (hold_cells.tcl). The new cells are then placed with every other cell
+# held, their nets and the nets they split lose their wires, and the global
+# and detailed routers route those again. On the second routing's database
+# that detailed route worked through the whole design (30% of its first pass
+# after 12 minutes on 13 threads, at 32 GB), about what a full route costs,
+# so the step runs only with ECO_DELAY_CELLS=1; otherwise the endpoints are
+# listed and the stage goes on.
+set inserted {}
+set touched {}
+if {[info exists ::env(ECO_DELAY_CELLS)] && $::env(ECO_DELAY_CELLS)} {
+  # The routers see every change from here on.
+  global_route -start_incremental -allow_congestion
+  lassign [endpoint_delay_cells eco_hold_ $hold_margin $setup_margin] inserted touched short
+} else {
+  set left [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+  puts "delay cells: off; [llength $left] endpoints below 0 ps hold"
+  foreach path_end [lrange $left 0 19] {
+    puts [format "  %s %.1f ps" [sta::get_full_name [[$path_end vertex] pin]] [sta::time_sta_ui [$path_end slack]]]
+  }
+}
+report_corners "after delay cells"
+
+if {[llength $inserted]} {
+  # placement of the new cells alone
+  remove_fillers
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] in $inserted || [$inst isFixed]} continue
+    lappend held [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach item $held {
+    lassign $item inst status
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
+  # The nets that lost or gained a pin route again.
+  foreach name [lsort -unique $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  set_thread_count $detail_route_threads
+  # The router can stop on a pin that it finds no access to (DRT-1231) on
+  # nets that were not touched; those nets lose their wires too, and it runs
+  # again.
+  for {set round 1} {1} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $build/reports/eco_route_drc.rpt -droute_end_iter 64 \
+        -or_seed 1 -save_guide_updates -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set nets [lsort -unique [regexp -all -inline {net [^ ]+} "$message\n$log"]]
+    puts "detailed route, round $round: $message"
+    if {$round >= 3 || ![string match *DRT-1231* "$message\n$log"]} {
+      error "the ECO's detailed route stopped: $message"
+    }
+    foreach item $nets {
+      set net [$block findNet [lindex $item 1]]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  set violations [regexp -all -inline -line {Number of violations = (\d+)} $log]
+  puts "ECO detailed route: [lindex $violations end end] violations"
+  join_open_block_pins $build/reports/eco_open_pins.rpt
+  filler_placement $fillers
+  check_placement -verbose
+  global_connect
+  check_supplies
 }
 
 report_corners "after the ECO"
 report_checks -path_delay max -group_path_count 5 -format end -digits 1
 report_checks -path_delay min -group_path_count 5 -format end -digits 1
-puts "ECO swaps besides the resizer's setup swaps: $swaps"
 
-# Nothing moved and no cell changed its size.
-if {[footprints] ne $before} {
-  error "the ECO moved or resized a cell"
+# Only the new cells and fillers moved.
+set after [lsearch -all -inline -not -regexp [footprints] {^(eco_hold_\d+|FILLER\S*) }]
+set earlier [lsearch -all -inline -not -regexp $before {^FILLER\S* }]
+set after [lsearch -all -inline -not -regexp $after {^FILLER}]
+if {$after ne $earlier} {
+  error "the ECO moved or resized a cell besides its own"
 }
 # Every net that was routed still is. On the second routing the swaps left
 # 130 nets of swapped cells without their routes, which only sign-off's LVS
 # check found.
 set unrouted {}
-foreach name $routed_nets {
-  if {[[$block findNet $name] getWire] eq "NULL"} {
+foreach name [concat $routed_nets $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL"} {
     lappend unrouted $name
   }
 }
 if {[llength $unrouted]} {
-  error "[llength $unrouted] nets lost their routes in the ECO, among them [lrange $unrouted 0 4]"
+  error "[llength $unrouted] nets have no routes after the ECO, among them [lrange $unrouted 0 4]"
 }
 # The routes still reach every macro pin.
 set opens [open_block_pins]

@@ -101,6 +101,10 @@ repair_timing -setup -setup_margin 20 -repair_tns 100
 # Hold with scan_en free as well, so that the shift paths keep their repair.
 unset_case_analysis [get_ports scan_en]
 repair_hold 15
+# What the resizer left below the margin gets delay cells at the endpoints
+# (hold_cells.tcl).
+source [file join [file dirname [info script]] hold_cells.tcl]
+endpoint_delay_cells hold_cell_ 15 20
 set_case_analysis 0 [get_ports scan_en]
 # Setup repair may take a port's buffer out again; it goes back in. (Holding
 # the port buffers with set_dont_touch stopped hold repair, which could not
