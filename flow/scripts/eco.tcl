@@ -129,7 +129,9 @@ proc data_cells {path_end} {
 proc worst_hold {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
-set setup_margin 15
+# Sign-off read setup 10.2 ps worse than this stage on the same ECO database
+# of the second routing (pb_data[76]: -26.7 against -16.5 ps), hence 25.
+set setup_margin 25
 set hold_floor 5
 dict set swaps setup 0
 for {set pass 1} {$pass <= 3} {incr pass} {
