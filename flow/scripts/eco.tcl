@@ -14,17 +14,23 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] pin_check.tcl]
 source [file join [file dirname [info script]] hold_cells.tcl]
 read_db $build/5_3_fill.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
 set_wire_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# parasitics
+# parasitics, then the constraints
 # The kit has one set of extraction rules, so both corners read one SPEF.
+# The SDC picks the register nearest the mean clock arrival as the port
+# budgets' reference when it is read, so it is read after the parasitics:
+# read before them, on the second routing's ECO database, it picked another
+# register, and this stage read setup 10.2 ps better than sign-off
+# (pb_data[76], -16.5 against -26.7 ps); read after them, as in the final
+# stage, the figure equals sign-off's.
 read_spef -corner slow $build/5_3_fill.spef
 read_spef -corner fast $build/5_3_fill.spef
+set ::clock_tree_built 1
+read_sdc $sdc_file
 # mbist_mode is free as in the other stages: memory BIST runs at speed.
 unset_case_analysis [get_ports mbist_mode]
 report_corners "before the ECO"
@@ -129,9 +135,7 @@ proc data_cells {path_end} {
 proc worst_hold {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
-# Sign-off read setup 10.2 ps worse than this stage on the same ECO database
-# of the second routing (pb_data[76]: -26.7 against -16.5 ps), hence 25.
-set setup_margin 25
+set setup_margin 10
 set hold_floor 5
 dict set swaps setup 0
 for {set pass 1} {$pass <= 3} {incr pass} {
