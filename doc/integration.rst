@@ -25,8 +25,9 @@ LEF abstract           Outline, pins with layer and position, and obstructions.
 Liberty model          Timing arcs of the ports for the SS, TT and FF corners, one
                        file per corner. Paths inside the block are not in it.
 Routed netlist         Verilog of the final design, with scan flops and collars.
-SPEF                   Parasitics of the routed design for each corner's RC
-                       (maximum for SS, minimum for FF, nominal for TT).
+SPEF                   Parasitics of the routed design, one file per corner.
+                       The kit has one set of extraction rules, so the three
+                       files are alike.
 SDC                    One file per mode (func, shift, mbist), with the block's
                        clocks, port budgets, case analysis and the written
                        reasons for its crossings.
@@ -41,6 +42,20 @@ Its SDC leaves out the driving cell of the clock ports, which would otherwise
 add about 25 ps to every arc. The top timed with the Liberty model does not
 see the block's inner paths. For flat timing the top reads the routed netlist
 and links the SPEF under the block's instance path.
+
+The Liberty models are written with the func constraints. The test controls
+(``scan_en``, ``test_mode``, ``mbist_mode``) have no arcs, the resets have
+setup arcs but no hold, and the input bits that the block leaves unread have
+none. The models' clock-to-output includes the block's clock tree (585 ps of
+insertion at SS), so the top must time them with propagated clocks. With
+ideal clocks OpenSTA takes that insertion off, and pb_data[0] then reads
+69.5 ps in place of 654.9 ps. The Liberty area is the cells' and macros' area
+(34,138.6 um2), not the footprint of the LEF (62,157 um2). The SDC files give
+their port budgets against a register's clock pin inside the block
+(``-reference_pin``), so they are read with the routed netlist, not with the
+Liberty model. ``make check-views`` reads every view back: the LEF in
+OpenROAD, the netlist and each Liberty in OpenSTA each in a session of its
+own, the SDCs on the netlist, and it compares the ports of all three views.
 
 
 Clocks and resets

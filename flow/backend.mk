@@ -112,7 +112,7 @@ $(VIEWS_DIR)/tpe_top.lef: $(B)/6_final.odb flow/scripts/views.tcl
 	@mkdir -p $(@D)
 	$(call run,env VIEW=lef VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/scripts/views.tcl,views_lef)
 
-$(VIEWS_DIR)/tpe_top_%.lib $(VIEWS_DIR)/tpe_top_%.spef: $(B)/6_final.odb flow/scripts/views.tcl $(CONSTRAINTS)
+$(VIEWS_DIR)/tpe_top_%.lib $(VIEWS_DIR)/tpe_top_%.spef: $(B)/6_final.odb flow/scripts/views.tcl flow/scripts/liberty_supplies.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D)
 	$(call run,env VIEW=corner VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/scripts/views.tcl,views_$*)
 

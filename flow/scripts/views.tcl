@@ -45,3 +45,5 @@ proc ::sta::set_driving_cell {args} {}
 read_sdc $::env(SDC_FILE)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+source [file join [file dirname [info script]] liberty_supplies.tcl]
+supplies_as_pg_pins $views/${design}_$corner.lib

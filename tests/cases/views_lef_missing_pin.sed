@@ -1,0 +1,2 @@
+# pb_valid taken out of the LEF macro
+/^  PIN pb_valid$/,/^  END pb_valid$/d
