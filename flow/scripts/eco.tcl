@@ -135,13 +135,26 @@ proc data_cells {path_end} {
 proc worst_hold {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
+proc total_negative {side} {
+  return [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+}
+# The endpoint's own cell comes last: a faster flop or clock gate has less
+# setup time, but it also clocks its registers earlier, so it is kept only if
+# the total negative setup slack does not grow. On the third routing five
+# pb_queue gate enables were left 2 to 11 ps short with every data cell at
+# SLVT, against the ICG's 71 ps of setup time at SS.
 set setup_margin 10
 set hold_floor 5
 dict set swaps setup 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   set work {}
   foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1] {
-    lappend work [list [[$path_end vertex] pin] [lmap inst [data_cells $path_end] { $inst getName }]]
+    set endpoint_cell [sta::sta_to_db_inst [[[$path_end vertex] pin] instance]]
+    set cells [lmap inst [data_cells $path_end] { $inst getName }]
+    if {$endpoint_cell ne "NULL" && $endpoint_cell ne "" && ![[$endpoint_cell getMaster] isBlock]} {
+      lappend cells [$endpoint_cell getName]
+    }
+    lappend work [list [[$path_end vertex] pin] $cells]
   }
   puts "setup pass $pass: [llength $work] endpoints below $setup_margin ps"
   if {![llength $work]} break
@@ -156,9 +169,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       if {$flavour eq "" || $flavour eq "SL"} continue
       set next [dict get {R L L SL} $flavour]
       set hold_before [worst_hold]
+      set tns_before [total_negative max]
       set old [$inst getMaster]
       if {![swap_flavour $inst $next]} continue
-      if {[endpoint_setup_slack $endpoint] <= $slack + 0.05 || [worst_hold] < min($hold_before, $hold_floor) - 0.01} {
+      if {[endpoint_setup_slack $endpoint] <= $slack + 0.05 || [worst_hold] < min($hold_before, $hold_floor) - 0.01
+          || [total_negative max] < $tns_before - 0.01} {
         $inst swapMaster $old
         dict incr swaps undone
       } else {
@@ -173,9 +188,6 @@ report_corners "after setup swaps"
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 
 set hold_margin 5
-proc total_negative {side} {
-  return [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
-}
 for {set pass 1} {$pass <= 3} {incr pass} {
   # Endpoints and cells are read before any swap: a swap leaves the timer's
   # path objects stale.
