@@ -23,12 +23,16 @@ Date        Run                              Stage       WNS ps   TNS ps      Ho
 2026-12-21  frozen RTL, M2 and M3 held back  global rt.  -24.9    -192.9      -1.6     0         22,449  n/a
 2026-12-21  frozen RTL, routed (sign-off)    routed      -39.2    -448.0      -6.2     0         2       n/a
 2026-12-21  second routing (sign-off)       routed      -43.2    -624.2      -14.8    0         0       n/a
+2026-12-21  third routing, global route      global rt.  -21.9    -90.6       -22.0    0         18,759  n/a
+2026-12-21  third routing, ECO (sign-off)    routed      +10.5    0           +3.5     0         0       34,931
 ==========  ===============================  ==========  =======  ==========  =======  ========  ======  ========
 
 Hold is not meaningful before the clock tree and is left out there. The DRC
-column of the two rows before the last is the detailed router's count after its first
-pass, and of the last its count at the end,
-and the overflow there is that of a full global route with 20 rip-up rounds.
+column of the third routing's global-route row and of the two rows before
+the frozen RTL's routed row is the detailed router's count after its first
+pass, and of the routed rows its count at the end, and the overflow there is
+that of a full global route with 20 rip-up rounds. The area of the last row
+is the final database's design area.
 The first clock tree row is before repair, whose first attempt did not converge in 17
 minutes and was stopped. The second is after setup and hold repair at both
 corners, with the worse corner's hold.
@@ -44,6 +48,8 @@ Records:
 * "First routing: macro pins on tracks, global route repaired twice".
 * "Frozen RTL routing: M2 and M3 held back at global route".
 * "Second routing: fixed grid and timer gap, port buffers, shift hold, ECO".
+* "Third routing: fab_clk scan budget, output buffers, endpoint delay cells,
+  swap ECO".
 
 signoff.csv holds the main figures of the last full sign-off run. It is
 written by ``signoff run signoff/tpe.toml --record`` and compared by the
