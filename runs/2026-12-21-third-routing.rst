@@ -163,13 +163,13 @@ Sign-off
 --------
 
 ``signoff run signoff/tpe.toml --record`` on the final database (commit
-675c6a0, 14 cores, 35 minutes) ended::
+675c6a0, 14 cores, 37 minutes) ended::
 
   SIGNOFF PASS tpe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-An earlier full run on the same database stopped once slack and electrical
-had passed with "nothing fails under the pending row ... remove the row";
-the two rows were taken out of signoff/pending and the run was started
+An earlier full run on the same database reported "nothing fails under the
+pending row ... remove the row" for slack and electrical, so it was stopped,
+the two rows were taken out of signoff/pending, and the run was started
 again. size_limit stays in the list: it records that the locked cell limit
 misstates the requirements, not a failing check.
 
