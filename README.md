@@ -149,7 +149,7 @@ signed off. `make model` also needs Debian's `rumur`.
 
 ## Commands
 
-The test command, which CI runs (in clean clones: 15.2 minutes for commit 0efb0d7 alone, 11.9 minutes for commit 7671524 beside a global route and 13.5 minutes for commit 6fb7e09 beside detailed routing, both at low priority):
+The test command, which CI runs (in clean clones: 10.9 minutes for commit 675c6a0 alone, 13.5 minutes for commit 6fb7e09 at low priority beside detailed routing):
 
     make ci
 
