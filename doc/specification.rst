@@ -437,6 +437,11 @@ Floorplan
 **Size.** The core holds the macros and the synthesized cells at 53% starting
 utilization, and the die is 1.6 times as wide as tall.
 
+The block is planned at about 48,000 cells. The limits plan 96,000 cells,
+twice that estimate, because sign-off's size check allows 1.5 times the planned
+figure and should stop only gross growth. The count against the estimate is
+kept in the README (49,592 cells after synthesis of the frozen RTL, 3.3% over).
+
 * Macros: 16 x 16.72 x 84 = 22,472 um2 and 4 x 16.72 x 42 = 2,809 um2, so
   25,281 um2 in all.
 * First synthesis (``WB_DEPTH`` 6): 31,788 um2 of cells and macros, so
