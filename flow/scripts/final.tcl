@@ -6,21 +6,6 @@ set block [ord::get_db_block]
 global_connect
 check_supplies
 
-# nets named after a port they are not on
-# A port buffer added at placement leaves the driver's net with the port's
-# name while the port moves to the buffer's output, and the Verilog netlist
-# then joins the two (ahb_hreadyout had two drivers in the third routing's
-# netlist). Such a net is renamed.
-foreach net [$block getNets] {
-  set name [$net getName]
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL" || [$bterm getNet] eq $net} continue
-  set renamed ${name}_driven
-  while {[$block findNet $renamed] ne "NULL"} { append renamed _ }
-  $net rename $renamed
-  puts "net $name renamed $renamed: port $name is on net [[$bterm getNet] getName]"
-}
-
 # The router's patches are lost in extraction, so the database and the DEF
 # are written first.
 write_db $build/6_final.odb

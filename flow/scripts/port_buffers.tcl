@@ -3,7 +3,8 @@
 # the second routed database ahb_hreadyout left from a gate with no buffer.
 # Every output whose driver is neither a buffer, an inverter (a register's QN
 # turned round), a register nor a tie cell gets a buffer of its own at the
-# port; the gate then drives only the wire to it and any loads inside.
+# port. The port keeps its net, so the netlist keeps the port's name on one
+# driver, and the gate and any loads inside move to a new net into the buffer.
 proc buffer_bare_outputs {cell} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -24,11 +25,13 @@ proc buffer_bare_outputs {cell} {
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation [$pin xMin] [$pin yMin]
     $buffer setPlacementStatus PLACED
-    set outer [odb::dbNet_create $block ${name}_net]
-    $bterm disconnect
-    $bterm connect $outer
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $outer
+    set inner [odb::dbNet_create $block ${name}_in]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
     puts "output buffer for [$bterm getName] (driver [$driver getName], [$driver_master getName])"
     incr added
   }
