@@ -144,7 +144,11 @@ proc total_negative {side} {
 # pb_queue gate enables were left 2 to 11 ps short with every data cell at
 # SLVT, against the ICG's 71 ps of setup time at SS.
 set setup_margin 10
-set hold_floor 5
+# The block closes with at least 6 ps of hold slack at every corner, because
+# hold inside a block reads 4 to 6 ps worse in flat timing at the top. This
+# stage read the third routing's fast-corner hold 1.4 ps better than
+# sign-off, so it works to 9 ps.
+set hold_floor 9
 dict set swaps setup 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   set work {}
@@ -187,7 +191,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 report_corners "after setup swaps"
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 
-set hold_margin 5
+set hold_margin $hold_floor
 for {set pass 1} {$pass <= 3} {incr pass} {
   # Endpoints and cells are read before any swap: a swap leaves the timer's
   # path objects stale.
