@@ -182,10 +182,13 @@ ci:
 model:
 	$(MAKE) -C model
 
-# the whole flow to GDS, then sign-off and the own checks on the final netlist
+# the whole flow to GDS, the hand-off views read back, the own checks on the
+# final netlist, then sign-off
 signoff: final
+	$(MAKE) views
+	$(MAKE) check-views
 	$(MAKE) check-scan check-read-path check-vt check-four-state NETLIST=$(B)/6_final.odb
-	signoff run signoff/tpe.toml --out build/signoff/tpe
+	signoff run signoff/tpe.toml --record --out build/signoff/tpe
 
 clean-flow:
 	rm -rf $(B)

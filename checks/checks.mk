@@ -39,26 +39,39 @@ check-own-bad:
 
 # hand-off views
 VIEWS_DIR ?= build/views
-VIEWS_BAD := $(CHECKS_BUILD)/bad/views_lef_missing_pin
-VIEWS_BAD_REASON := ^ports lef: FAIL, missing in the LEF: pb_valid
+SCAN_REPORT ?= $(or $(B),build/flow)/reports/scan_chains.rpt
+export SCAN_REPORT
 
 check-views:
 	checks/views_check.sh $(VIEWS_DIR)
 
-# The bad views link to the good ones, but for a LEF without pb_valid.
-check-views-bad:
-	@rm -rf $(VIEWS_BAD)
-	@mkdir -p $(VIEWS_BAD)
-	@ln -s $(abspath $(wildcard $(VIEWS_DIR)/*)) $(VIEWS_BAD)/
-	@rm -f $(VIEWS_BAD)/tpe_top.lef
-	sed -f tests/cases/views_lef_missing_pin.sed $(VIEWS_DIR)/tpe_top.lef > $(VIEWS_BAD)/tpe_top.lef
-	@if cmp -s $(VIEWS_DIR)/tpe_top.lef $(VIEWS_BAD)/tpe_top.lef; then \
-	  echo "tests/cases/views_lef_missing_pin.sed left $(VIEWS_DIR)/tpe_top.lef as it was"; exit 1; \
+# Each bad case links to the good views but for one file, which its sed
+# script under tests/cases edits, and must fail for the reason given.
+views_lef_missing_pin_reason := ^ports lef: FAIL, missing in the LEF: pb_valid
+views_pin_order_wrong_edge_reason := ^pin order: FAIL.*edge differs: pb_valid (north in the file, east in the LEF)
+views_test_ports_missing_port_reason := ^test ports: FAIL, not in the netlist: scan_out\[16\]
+views_test_ports_short_chain_reason := ^chains: FAIL, length or domain differs: chain 3 (600 flops
+
+define expect_views_failure
+	@rm -rf $(CHECKS_BUILD)/bad/$(1)
+	@mkdir -p $(CHECKS_BUILD)/bad/$(1)
+	@ln -s $(abspath $(wildcard $(VIEWS_DIR)/*)) $(CHECKS_BUILD)/bad/$(1)/
+	@rm -f $(CHECKS_BUILD)/bad/$(1)/$(2)
+	sed -f tests/cases/$(1).sed $(VIEWS_DIR)/$(2) > $(CHECKS_BUILD)/bad/$(1)/$(2)
+	@if cmp -s $(VIEWS_DIR)/$(2) $(CHECKS_BUILD)/bad/$(1)/$(2); then \
+	  echo "tests/cases/$(1).sed left $(VIEWS_DIR)/$(2) as it was"; exit 1; \
 	fi
-	@if CHECKS_BUILD=$(CHECKS_BUILD)/bad checks/views_check.sh $(VIEWS_BAD) > $(CHECKS_BUILD)/bad/views_check.log 2>&1; then \
-	  echo "views_check passed $(VIEWS_BAD)"; exit 1; \
-	elif ! grep -q "$(VIEWS_BAD_REASON)" $(CHECKS_BUILD)/bad/views_check.log; then \
-	  tail -5 $(CHECKS_BUILD)/bad/views_check.log; echo "views_check failed on $(VIEWS_BAD) without '$(VIEWS_BAD_REASON)'"; exit 1; \
+	@if CHECKS_BUILD=$(CHECKS_BUILD)/bad checks/views_check.sh $(CHECKS_BUILD)/bad/$(1) > $(CHECKS_BUILD)/bad/$(1).log 2>&1; then \
+	  echo "views_check passed $(CHECKS_BUILD)/bad/$(1)"; exit 1; \
+	elif ! grep -q '$($(1)_reason)' $(CHECKS_BUILD)/bad/$(1).log; then \
+	  grep ': FAIL' $(CHECKS_BUILD)/bad/$(1).log; echo "views_check failed on $(1) without '$($(1)_reason)'"; exit 1; \
 	else \
-	  echo "views_check failed on $(VIEWS_BAD), as it must: $$(grep -m1 '$(VIEWS_BAD_REASON)' $(CHECKS_BUILD)/bad/views_check.log)"; \
+	  echo "views_check failed on $(1), as it must: $$(grep -m1 '$($(1)_reason)' $(CHECKS_BUILD)/bad/$(1).log)"; \
 	fi
+endef
+
+check-views-bad:
+	$(call expect_views_failure,views_lef_missing_pin,tpe_top.lef)
+	$(call expect_views_failure,views_pin_order_wrong_edge,tpe_top_pin_order.txt)
+	$(call expect_views_failure,views_test_ports_missing_port,tpe_top_test_ports.txt)
+	$(call expect_views_failure,views_test_ports_short_chain,tpe_top_test_ports.txt)

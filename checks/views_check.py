@@ -9,9 +9,14 @@ CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift", "mbist")
 CLOCKS = ("core_clk", "fab_clk")
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+PIN_ORDER = f"{DESIGN}_pin_order.txt"
+TEST_PORTS = f"{DESIGN}_test_ports.txt"
 VIEWS = [f"{DESIGN}.{kind}" for kind in ("gds", "lef", "v")] + \
     [f"{DESIGN}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")] + \
-    [f"{DESIGN}_{mode}.sdc" for mode in MODES]
+    [f"{DESIGN}_{mode}.sdc" for mode in MODES] + [PIN_ORDER, TEST_PORTS]
+# clockwise from the north-west corner: the coordinate along each edge and its sense
+EDGES = {"north": (0, 1), "east": (1, -1), "south": (0, -1), "west": (1, 1)}
+POSITION_TOLERANCE_UM = 0.005
 MESSAGE = re.compile(r"^(Warning|Error)\b|\[(WARNING|ERROR) ")
 
 views, out = sys.argv[1], sys.argv[2]
@@ -94,6 +99,20 @@ class Session:
 missing = [view for view in VIEWS if not os.path.isfile(f"{views}/{view}") or os.path.getsize(f"{views}/{view}") == 0]
 report("files", [f"missing or empty in {views}: {listing(missing)}"] if missing else [],
        f"{len(VIEWS)} views in {views}, the GDS and SPEF only present, not read")
+
+
+# A text view's lines without comments, split into fields, after its generator line.
+def text_view(name, generator, problems):
+    path = f"{views}/{name}"
+    if not os.path.isfile(path):
+        problems.append(f"no {name}")
+        return []
+    with open(path) as view:
+        lines = view.read().splitlines()
+    if not lines or not re.match(rf"^# {DESIGN} .*written by {re.escape(generator)}\b", lines[0]):
+        problems.append(f"the first line of {name} does not name {generator}")
+    return [(number, line.split()) for number, line in enumerate(lines, 1)
+            if line.strip() and not line.startswith("#")]
 
 # abstract
 lef = Session("lef")
@@ -186,6 +205,148 @@ for corner in CORNERS:
         problems.append(f"{DESIGN}_{corner}.lib declares {', '.join(signals)} as signal pins "
                         f"({', '.join(liberty_ports[corner][name][0] for name in signals)}), not as pg_pin")
 report("supplies", problems, f"{', '.join(SUPPLIES)} in the LEF only")
+
+# pin order against the LEF: every signal pin once, on its layer, edge and position
+problems = []
+records = text_view(PIN_ORDER, "flow/scripts/pin_order.tcl", problems)
+shapes = {}
+for name, layer, *box in lef.records("shape"):
+    shapes.setdefault(name, []).append((layer, *map(int, box)))
+units = int(macros[0][3]) if len(macros) == 1 else 0
+if lef.problem or not units:
+    problems.append(lef.problem or "no LEF macro to compare with")
+listed = {}
+edges = {edge: [] for edge in EDGES}
+for number, fields in records:
+    if len(fields) != 8 or fields[0] not in EDGES:
+        problems.append(f"line {number} of {PIN_ORDER} is not 'edge order pin direction layer x y interface'")
+        continue
+    edge, order, name, pin_direction, layer, x, y, interface = fields
+    try:
+        order, x, y = int(order), float(x), float(y)
+    except ValueError:
+        problems.append(f"line {number} of {PIN_ORDER} has no number for order, x or y")
+        continue
+    listed.setdefault(name, []).append((edge, pin_direction, layer, x, y))
+    edges[edge].append((order, name, (x, y)))
+signal_pins = {name for name, pin in lef_pins.items() if pin[1] == "SIGNAL"}
+missing = signal_pins - set(listed)
+extra = set(listed) - signal_pins
+twice = [name for name, places in listed.items() if len(places) > 1]
+if missing:
+    problems.append(f"LEF pins missing in the pin order: {listing(missing)}")
+if extra:
+    problems.append(f"not LEF signal pins: {listing(extra)}")
+if twice:
+    problems.append(f"listed more than once: {listing(twice)}")
+moved, turned, layered, edged = [], [], [], []
+for name in sorted(signal_pins & set(listed)):
+    edge, pin_direction, layer, x, y = listed[name][0]
+    if pin_direction != lef_pins[name][0]:
+        turned.append(f"{name} ({pin_direction} in the file, {lef_pins[name][0]} in the LEF)")
+    on_layer = [shape for shape in shapes.get(name, []) if shape[0] == layer]
+    if not on_layer:
+        layered.append(f"{name} ({layer} in the file, {', '.join(sorted({shape[0] for shape in shapes.get(name, [])})) or 'no shape'} in the LEF)")
+        continue
+    near = [shape for shape in on_layer
+            if abs((shape[1] + shape[3]) / 2 / units - x) <= POSITION_TOLERANCE_UM
+            and abs((shape[2] + shape[4]) / 2 / units - y) <= POSITION_TOLERANCE_UM]
+    if not near:
+        layer, *box = on_layer[0]
+        moved.append(f"{name} ({x:.3f}, {y:.3f} in the file, {(box[0] + box[2]) / 2 / units:.3f}, "
+                     f"{(box[1] + box[3]) / 2 / units:.3f} in the LEF)")
+        continue
+    layer, x_low, y_low, x_high, y_high = near[0]
+    width, height = int(macros[0][1]), int(macros[0][2])
+    touched = [side for side, touches in (("north", y_high == height), ("east", x_high == width),
+                                          ("south", y_low == 0), ("west", x_low == 0)) if touches]
+    if touched != [edge]:
+        edged.append(f"{name} ({edge} in the file, {' and '.join(touched) or 'no edge'} in the LEF)")
+for kind, names in (("direction differs", turned), ("layer differs", layered),
+                    (f"position differs by more than {POSITION_TOLERANCE_UM} um", moved), ("edge differs", edged)):
+    if names:
+        problems.append(f"{kind}: {listing(names, 3)}")
+for edge, (axis, sense) in EDGES.items():
+    pins = edges[edge]
+    if [order for order, name, position in pins] != list(range(1, len(pins) + 1)):
+        problems.append(f"the {edge} edge is not numbered 1 to {len(pins)} in file order")
+    steps = [name for (_, name, here), (_, _, before) in zip(pins[1:], pins) if (here[axis] - before[axis]) * sense < 0]
+    if steps:
+        problems.append(f"the {edge} edge runs against its direction at {listing(steps, 3)}")
+report("pin order", problems, f"{len(listed)} pins in {PIN_ORDER}, each LEF signal pin once, on its edge and layer, within "
+       f"{POSITION_TOLERANCE_UM} um; " + ", ".join(f"{edge} {len(pins)}" for edge, pins in edges.items()))
+
+# test ports: every port named exists in the netlist, every scan port is on a chain
+problems = []
+records = text_view(TEST_PORTS, "flow/scripts/test_ports.tcl", problems)
+chains = {}
+named = {}
+for number, fields in records:
+    if fields[0] == "chain":
+        if len(fields) != 9:
+            problems.append(f"line {number} of {TEST_PORTS} is not 'chain index scan_in scan_out length domain shift_clock period_ns inverting'")
+            continue
+        index, scan_in, scan_out, length, domain, shift_clock = fields[1:7]
+        if not (index.isdigit() and length.isdigit()):
+            problems.append(f"line {number} of {TEST_PORTS} has no number for index or length")
+            continue
+        if int(index) in chains:
+            problems.append(f"chain {index} is listed twice")
+        chains[int(index)] = (int(length), domain)
+        named.update({scan_in: "input", scan_out: "output", shift_clock: "input"})
+    elif fields[0] in ("clock", "control", "reset"):
+        named[fields[1]] = "input"
+    elif fields[0] == "pin":
+        named[fields[1]] = fields[2]
+absent = sorted(name for name in named if name not in netlist_ports)
+turned = [f"{name} ({named[name]} in the file, {netlist_ports[name]} in the netlist)"
+          for name in sorted(named) if name in netlist_ports and named[name] != netlist_ports[name]]
+unchained = sorted(name for name in netlist_ports if re.match(r"scan_(in|out)\[", name) and name not in named)
+if not netlist_ports:
+    problems.append(netlist.problem or "no netlist ports to compare with")
+if not chains:
+    problems.append(f"no chain in {TEST_PORTS}")
+if absent:
+    problems.append(f"not in the netlist: {listing(absent)}")
+if turned:
+    problems.append(f"direction differs: {listing(turned, 3)}")
+if unchained:
+    problems.append(f"scan ports of the netlist on no chain: {listing(unchained)}")
+report("test ports", problems, f"{len(named)} ports named in {TEST_PORTS}, each in the netlist with its direction, "
+       f"every scan_in and scan_out on a chain")
+
+# chains against the flow's scan report
+problems = []
+scan_report = os.environ.get("SCAN_REPORT", "")
+reported = {}
+if not os.path.isfile(scan_report):
+    problems.append(f"no scan report at '{scan_report}'")
+else:
+    with open(scan_report) as table:
+        header = table.readline().split()
+        for line in table:
+            if not line.strip():
+                break
+            match = re.match(r"^(\d+)\s+(\S+)\s+(\d+)\s+[0-9.]+$", line.strip())
+            if header[:3] != ["chain", "clock", "flops"] or not match:
+                problems.append(f"unread line in {scan_report}: {line.strip()}")
+                break
+            reported[int(match[1])] = (int(match[3]), match[2])
+    if not reported:
+        problems.append(f"no chain in {scan_report}")
+if chains and reported:
+    if len(chains) != len(reported):
+        problems.append(f"{len(chains)} chains in {TEST_PORTS}, {len(reported)} in the scan report")
+    differ = [f"chain {index} ({chains[index][0]} flops on {chains[index][1]} in the file, "
+              f"{reported[index][0]} on {reported[index][1]} in the report)"
+              for index in sorted(set(chains) & set(reported)) if chains[index] != reported[index]]
+    unmatched = sorted(set(chains) ^ set(reported))
+    if differ:
+        problems.append(f"length or domain differs: {listing(differ, 3)}")
+    if unmatched:
+        problems.append(f"chains in one list only: {', '.join(map(str, unmatched))}")
+report("chains", problems, f"{len(chains)} chains of {', '.join(str(chains[index][0]) for index in sorted(chains))} flops, "
+       f"with their domains, as in {scan_report}")
 
 # setup, hold and clock-to-output for each clock
 for corner, library in libraries.items():

@@ -6,6 +6,8 @@ out=${CHECKS_BUILD:-build/checks}/views_check/$(basename $views)
 rm -rf $out
 mkdir -p $out
 export VIEWS_DIR=$views
+# The test port description's chains are held to the stitch stage's report.
+export SCAN_REPORT=$(realpath -m ${SCAN_REPORT:-build/flow/reports/scan_chains.rpt})
 export FLOW_SETTINGS=${FLOW_SETTINGS:-flow/settings.tcl}
 
 # One session per view, so that no corner sees another's model.

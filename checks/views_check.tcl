@@ -28,6 +28,11 @@ if {$step eq "lef"} {
     puts $dump "macro [$master getName] [$master getWidth] [$master getHeight] [[$db getTech] getDbUnitsPerMicron] [$master getType]"
     foreach term [$master getMTerms] {
       puts $dump "pin [$term getName] [$term getIoType] [$term getSigType]"
+      foreach mpin [$term getMPins] {
+        foreach box [$mpin getGeometry] {
+          puts $dump "shape [$term getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+      }
     }
   }
   puts $dump end

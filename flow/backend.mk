@@ -109,17 +109,27 @@ $(VIEWS_DIR)/tpe_top.v: $(B)/6_final.v
 	cp $< $@
 
 $(VIEWS_DIR)/tpe_top.lef: $(B)/6_final.odb flow/scripts/views.tcl
-	@mkdir -p $(@D)
+	@mkdir -p $(@D) $(B)/logs
 	$(call run,env VIEW=lef VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/scripts/views.tcl,views_lef)
 
 $(VIEWS_DIR)/tpe_top_%.lib $(VIEWS_DIR)/tpe_top_%.spef: $(B)/6_final.odb flow/scripts/views.tcl flow/scripts/liberty_supplies.tcl $(CONSTRAINTS)
-	@mkdir -p $(@D)
+	@mkdir -p $(@D) $(B)/logs
 	$(call run,env VIEW=corner VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/scripts/views.tcl,views_$*)
 
 $(VIEWS_DIR)/tpe_top_%.sdc: $(B)/6_final.odb $(VIEWS_DIR)/tpe_top_slow.spef flow/scripts/views.tcl $(CONSTRAINTS)
-	@mkdir -p $(@D)
+	@mkdir -p $(@D) $(B)/logs
 	$(call run,env VIEW=mode SDC_FILE=flow/constraints/tpe_$*.sdc VIEW_MODE=$* VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/scripts/views.tcl,views_$*)
 
+$(VIEWS_DIR)/tpe_top_pin_order.txt: $(B)/6_final.odb flow/scripts/pin_order.tcl
+	@mkdir -p $(@D) $(B)/logs
+	$(call run,env VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/scripts/pin_order.tcl,views_pin_order)
+
+# The MBIST figures come from the specification, the mode controls from the constraints.
+$(VIEWS_DIR)/tpe_top_test_ports.txt: $(B)/6_final.odb flow/scripts/test_ports.tcl $(CONSTRAINTS) doc/specification.rst
+	@mkdir -p $(@D) $(B)/logs
+	$(call run,env VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/scripts/test_ports.tcl,views_test_ports)
+
 views: $(VIEWS_DIR)/tpe_top.gds $(VIEWS_DIR)/tpe_top.v $(VIEWS_DIR)/tpe_top.lef \
+       $(VIEWS_DIR)/tpe_top_pin_order.txt $(VIEWS_DIR)/tpe_top_test_ports.txt \
        $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/tpe_top_$(corner).lib) \
        $(foreach mode,$(MODES),$(VIEWS_DIR)/tpe_top_$(mode).sdc)

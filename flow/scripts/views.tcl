@@ -10,6 +10,13 @@ suppress_message STA 1212
 if {$view eq "lef"} {
   read_db $build/6_final.odb
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  set file [open $views/$design.lef]
+  set text [read $file]
+  close $file
+  set file [open $views/$design.lef w]
+  puts $file "# $design abstract, written by flow/scripts/views.tcl from the final database"
+  puts -nonewline $file $text
+  close $file
   exit
 }
 
@@ -46,4 +53,17 @@ read_sdc $::env(SDC_FILE)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 source [file join [file dirname [info script]] liberty_supplies.tcl]
-supplies_as_pg_pins $views/${design}_$corner.lib
+set lib $views/${design}_$corner.lib
+supplies_as_pg_pins $lib
+
+# name the generator in the library's comment
+set file [open $lib]
+set text [read $file]
+close $file
+set comment "$design timing model at the $corner corner, written by flow/scripts/views.tcl from the final database"
+if {![regsub {\n(\s*comment\s*:\s*)"";} $text "\n\\1\"$comment\";" text]} {
+  error "$lib has no empty comment to fill"
+}
+set file [open $lib w]
+puts -nonewline $file $text
+close $file
