@@ -604,21 +604,20 @@ the first flops after the macros.
   the read register, so a read element takes 8N cycles.
 * The first write element goes to every bank at once, N cycles.
 * In each read-then-write element, banks 0 to 6 are written in the cycle that
-  reads the next bank, so the writes cost no extra cycles.
-* Bank 7 is written in the cycle that reads bank 7 itself, because all banks
-  share one BIST address bus and the next cycle already carries the next
-  address. This relies on the macro returning the old word in a cycle that
-  reads and writes, as its model does.
-* Context array: N + 5 x 8N = 41N = 10,496 cycles, against 12,000, leaving
-  1,504 cycles (12.5%). The testbench's ``mbist`` run measures 10,505 cycles
-  from the ``core_rst_n`` rise to ``mbist_done``.
-* The timer macros run in parallel through their own read registers.
+  reads the next bank. Bank 7 is written alone in a ninth cycle per row,
+  because all banks share one BIST address bus and a single-port macro is not
+  bound to return the old word in a cycle that writes it. A read-then-write
+  element therefore takes 9N cycles.
+* Context array: N + 4 x 9N + 8N = 45N = 11,520 cycles. The testbench's
+  ``mbist`` run measures 11,529 cycles from the ``core_rst_n`` rise to
+  ``mbist_done``, which leaves 471 cycles (3.9%) against 12,000.
+* The timer macros run in parallel through their own read registers. They are
+  read in the cycle that reads context bank 0 and written in the next cycle.
 
-Writing every bank at once after its reads would add a cycle per row to each
-of the four read-then-write elements, 45N = 11,520 cycles. That leaves 480
-cycles (4%) for the reset synchronizer, the turnarounds between elements and
-the read pipeline, and no room for any change to the march, so we do not use
-it.
+No read is compared from a macro in a cycle in which that macro is written.
+Nine cycles per row is the least that one address bus and one read register
+allow, because eight reads of a row take eight cycles and the bank read last
+must still be written at that row in a later cycle.
 
 In BIST the controller's address and enables leave its own flops and pass the
 collar muxes in cycle t. The bank's 256 bits sit in the read register in cycle
@@ -652,7 +651,7 @@ Update loop            2:1 bypass, 24-bit compare, 24-bit add, select, about
                        600 ps of 1,078 ps at SS (estimate)
 Flops                  about 9,000 at first estimate, about 9,860 with four timer queues,
                        against 16 x 650 = 10,400 (estimate)
-MBIST                  41N = 10,496 of 12,000 cycles, 10,505 in the ``mbist`` run
+MBIST                  45N = 11,520 of 12,000 cycles, 11,529 in the ``mbist`` run
 Response latency       7 of 8 cycles
 Static IR drop         3% per rail, with macro power as estimated above (not yet
                        analysed)

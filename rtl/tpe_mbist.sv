@@ -2,8 +2,10 @@
 // with mbist_mode high. The first element writes every context bank at once.
 // In each later element the context banks are read one per cycle through the
 // context read register, and bank k is written in the cycle that reads bank
-// k+1. The four timer macros follow the same addresses through their own read
-// registers, and every read is compared behind those first flops.
+// k+1, with bank 7 written alone in a ninth cycle per address. The four timer
+// macros follow the same addresses through their own read registers, and
+// every read is compared behind those first flops. No read is compared from a
+// macro in a cycle that writes it.
 module tpe_mbist (
   input  logic clk,
   input  logic rst,
@@ -50,13 +52,15 @@ module tpe_mbist (
   // sequence counters
   logic [2:0] element;
   logic [7:0] step;
-  logic [2:0] bank;
+  logic [3:0] bank;
   logic sequence_done;
+  logic read_write;
   logic last_step;
   logic last_bank;
 
+  assign read_write = (element != WRITE_ZERO) & (element != READ_ZERO);
   assign last_step = step == 8'd255;
-  assign last_bank = (element == WRITE_ZERO) | (bank == 3'd7);
+  assign last_bank = (element == WRITE_ZERO) | (bank == (read_write ? 4'd8 : 4'd7));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -66,7 +70,7 @@ module tpe_mbist (
       sequence_done <= 1'b0;
     end else if (active & ~sequence_done) begin
       if (element != WRITE_ZERO) begin
-        bank <= bank + 3'd1;
+        bank <= last_bank ? 4'd0 : bank + 4'd1;
       end
       if (last_bank) begin
         step <= step + 8'd1;
@@ -82,20 +86,19 @@ module tpe_mbist (
 
   // pattern for the next cycle
   logic running;
-  logic read_write;
   logic [7:0] bank_bit;
   logic [7:0] trailing_bit;
   logic [7:0] next_ctx_chip_enable;
   logic [7:0] next_ctx_write_enable;
 
   assign running = active & ~sequence_done;
-  assign read_write = (element != WRITE_ZERO) & (element != READ_ZERO);
-  assign bank_bit = 8'b1 << bank;
+  assign bank_bit = (8'b1 << bank[2:0]) & {8{bank != 4'd8}};
 
   // The banks share one address bus, so bank 7 cannot be written in the
-  // first cycle of the next address. It is written in the cycle that reads
-  // it, which the macro serves as read before write.
-  assign trailing_bit = ((8'b1 << (bank - 3'd1)) & {8{bank != 3'd0}}) | {bank == 3'd7, 7'b0};
+  // first cycle of the next address. It is written alone in a ninth cycle
+  // (bank 8) and not in the cycle that reads it, because a single-port
+  // macro's read data in a write cycle is not the old word in general.
+  assign trailing_bit = (8'b1 << (bank[2:0] - 3'd1)) & {8{bank != 4'd0}};
 
   always_comb begin
     next_ctx_chip_enable = '0;
@@ -135,11 +138,11 @@ module tpe_mbist (
       write_bit <= (element == UP_READ_ZERO) | (element == DOWN_READ_ZERO);
       ctx_chip_enable <= next_ctx_chip_enable;
       ctx_write_enable <= next_ctx_write_enable;
-      ctx_read_valid <= running & (element != WRITE_ZERO);
-      ctx_read_bank <= bank;
-      timer_chip_enable <= running & ((element == WRITE_ZERO) | (bank == 3'd0) | (read_write & (bank == 3'd1)));
-      timer_write_enable <= running & ((element == WRITE_ZERO) | (read_write & (bank == 3'd1)));
-      timer_read <= running & (element != WRITE_ZERO) & (bank == 3'd0);
+      ctx_read_valid <= running & (element != WRITE_ZERO) & (bank != 4'd8);
+      ctx_read_bank <= bank[2:0];
+      timer_chip_enable <= running & ((element == WRITE_ZERO) | (bank == 4'd0) | (read_write & (bank == 4'd1)));
+      timer_write_enable <= running & ((element == WRITE_ZERO) | (read_write & (bank == 4'd1)));
+      timer_read <= running & (element != WRITE_ZERO) & (bank == 4'd0);
       expected <= (element == UP_READ_ONE) | (element == DOWN_READ_ONE);
     end
   end
