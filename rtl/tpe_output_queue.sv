@@ -50,9 +50,13 @@ module tpe_output_queue #(
     logic gated_clk;
     logic [WIDTH-1:0] data_q;
 
+    // The enable takes push rather than fifo_push, to keep port_ready out of
+    // the gate's setup. A push that goes straight to the port finds the FIFO
+    // empty and leaves write_pointer unchanged, so the entry it also writes
+    // holds nothing live.
     tpe_clock_gate u_gate (
       .clk(clk),
-      .enable(fifo_push & (write_pointer == POINTER_W'(entry))),
+      .enable(push & (write_pointer == POINTER_W'(entry))),
       .test_enable(scan_en),
       .gated_clk(gated_clk)
     );
