@@ -67,7 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=mbist",
+      "+test=mbist +fakeram_upset=g_bank[7] +fakeram_upset_ns=40000",
       "+test=bank_skew",
       "+test=backpressure",
       "+test=core_reset",

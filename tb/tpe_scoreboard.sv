@@ -201,10 +201,12 @@ package tpe_scoreboard_pkg;
     int db_count;
     int config_count;
     hypothesis hypotheses[$];
+    longint wake;
 
     function new(input int number);
       hypothesis first;
       qp = number;
+      wake = 0;
       rx_base = 0;
       db_base = 0;
       config_base = 0;
@@ -770,6 +772,18 @@ package tpe_scoreboard_pkg;
       trim(t);
       if (t.hypotheses.size() == 1)
         commit(t.hypotheses[0]);
+
+      // A QP with no event left to place changes with time only when a timer
+      // passes the end of its window, so the periodic service skips it until then.
+      t.wake = 64'h7fff_ffff_ffff_ffff;
+      foreach (t.hypotheses[i]) begin
+        if (t.hypotheses[i].rx_position - t.rx_base < t.rx_list.size()
+            || t.hypotheses[i].db_position - t.db_base < t.db_list.size()
+            || t.hypotheses[i].config_position - t.config_base < t.config_list.size())
+          t.wake = 0;
+        else if (t.hypotheses[i].armed && t.hypotheses[i].due_high + 1 < t.wake)
+          t.wake = t.hypotheses[i].due_high + 1;
+      end
     endfunction
 
     // called once per core cycle
@@ -778,7 +792,8 @@ package tpe_scoreboard_pkg;
       service_count++;
       if (service_count % 16 == 0) begin
         foreach (active[q])
-          list.push_back(q);
+          if (dirty.exists(q) || tracks[q].wake <= now)
+            list.push_back(q);
       end else begin
         foreach (dirty[q])
           list.push_back(q);

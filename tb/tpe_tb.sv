@@ -6,7 +6,6 @@ module tpe_tb;
   import tpe_pkg::*;
   import tpe_ref_model_pkg::*;
   import tpe_scoreboard_pkg::*;
-  import fakeram_upset_pkg::*;
 
   localparam int TRAFFIC_NONE = 0;
   localparam int TRAFFIC_MIXED = 1;
@@ -141,6 +140,7 @@ module tpe_tb;
   int db_gap;
   int pb_ready_percent;
   int cq_ready_percent;
+  longint pb_pulses[$];
 
   // transfer counts since the last core reset
   int rx_accepted;
@@ -174,6 +174,9 @@ module tpe_tb;
   logic [23:0] last_ack[QPS];
   bit ack_sent[QPS];
   ctx_t setup_context[QPS];
+
+  // RETRY_EXCEEDED completions per QP
+  int exhausted_count[QPS];
 
   // response log for directed checks
   bit log_responses;
@@ -468,6 +471,8 @@ module tpe_tb;
     qp = int'(data[31:8]);
     board.observe(STREAM_CQ, {96'd0, data}, qp, core_cycle);
     cq_transfers++;
+    if (qp < QPS && data[7:0] == CQ_ERROR && data[103:96] == ST_RETRY_EXCEEDED)
+      exhausted_count[qp]++;
     if (log_responses) begin
       cq_log.push_back(data);
       cq_log_cycle.push_back(core_cycle);
@@ -578,8 +583,11 @@ module tpe_tb;
       end
     end
 
-    // responders
-    pb_ready <= ports_live && $urandom_range(99) < pb_ready_percent;
+    // responders, with single cycles of pb_ready at scheduled edges
+    pb_ready <= ports_live && ($urandom_range(99) < pb_ready_percent
+                               || (pb_pulses.size() > 0 && pb_pulses[0] == core_cycle));
+    while (pb_pulses.size() > 0 && pb_pulses[0] <= core_cycle)
+      void'(pb_pulses.pop_front());
     cq_ready <= ports_live && $urandom_range(99) < cq_ready_percent;
 
     board.service();
@@ -1242,27 +1250,35 @@ module tpe_tb;
     endtask
 
     // A stored bit that changes after its last write must show in mbist_fail
-    // by the time mbist_done rises. Bit 0 of rows 0 and 255 of bank 7 changes
-    // in the middle of the last read element (33N to 41N cycles after the
-    // start), so only the last reads of the march can see it, whichever way
-    // that element runs.
-    task mbist_upset();
+    // by the time mbist_done rises. The SRAM models of bank 7 invert bit 0 of
+    // rows 0 and 255 at the time that the run's plusargs give. The march ends
+    // with a read element of 8N cycles, and the BIST starts so that the upset
+    // falls 4N cycles before the end of a clean run. Only the last reads of
+    // the march can see it then, whichever way that element runs.
+    task mbist_upset(input longint clean_cycles);
+      string scope;
+      int upset_ns;
       longint release_cycle;
       longint done_cycles;
       longint fail_cycle;
+      if (!$value$plusargs("fakeram_upset=%s", scope) || !$value$plusargs("fakeram_upset_ns=%d", upset_ns))
+        fail("the mbist run needs +fakeram_upset=SCOPE and +fakeram_upset_ns=TIME for the SRAM models");
+      if (scope != "g_bank[7]")
+        fail($sformatf("+fakeram_upset=%s, the bank 7 macros (g_bank[7]) expected", scope));
       assert_core_reset();
       cycles(10);
+      if ($realtime + 2 * core_period_ns > upset_ns - (clean_cycles - 4 * 256) * core_period_ns)
+        fail($sformatf("+fakeram_upset_ns=%0d leaves no time to start memory BIST 4N cycles before the end", upset_ns));
+      while ($realtime + core_period_ns < upset_ns - (clean_cycles - 4 * 256) * core_period_ns)
+        @(posedge core_clk);
       release_core_reset(release_cycle);
       ready_low_until = FOREVER;
-      while (core_cycle - release_cycle < 37 * 256)
+      while ($realtime < upset_ns) begin
         @(posedge core_clk);
-      if (mbist_done)
-        fail("mbist_done high 37N cycles into memory BIST");
-      upset_scope = "g_bank[7]";
-      upset_request = upset_request + 1;
-      cycles(2);
-      if (upset_taken != 2)
-        fail($sformatf("%0d context macros took the upset, the two of bank 7 expected", upset_taken));
+        if (mbist_done)
+          fail("mbist_done high before the upset");
+      end
+      note($sformatf("upset in bank 7 %0d cycles into memory BIST", core_cycle - release_cycle));
       fail_cycle = -1;
       while (!mbist_done) begin
         @(posedge core_clk);
@@ -1289,7 +1305,7 @@ module tpe_tb;
       logic [31:0] counters[COUNTERS];
       longint release_cycle;
       longint done_cycles;
-      watchdog_cycles = 40000;
+      watchdog_cycles = 60000;
 
       // traffic first, so the BIST starts on memories that hold contexts and armed timers
       start_block(0);
@@ -1319,7 +1335,7 @@ module tpe_tb;
           fail($sformatf("after memory BIST: mbist_done %0d mbist_fail %0d", mbist_done, mbist_fail));
         @(posedge core_clk);
       end
-      mbist_upset();
+      mbist_upset(done_cycles);
 
       assert_core_reset();
       repeat (4) begin
@@ -2144,6 +2160,83 @@ module tpe_tb;
       end
     endtask
 
+    // Retry exhaustions in a pool of 256 QPs, each set up with retry_limit 0
+    // and posted once, so that its first timeout fails it. A QP is set up
+    // again a pool later, after its RETRY_EXCEEDED completion. COMMAND is
+    // written again until it is taken, which is when the SETUP before has
+    // completed, and that SETUP's QP then gets its POST.
+    task exhaust_retries(input int total);
+      logic [31:0] initial_count;
+      logic [31:0] final_count;
+      ctx_t c;
+      int pool[256];
+      int qp;
+      int previous;
+      int seen;
+      int guard;
+      longint start;
+      bit error;
+      read_counter(CNT_RETRY_EXCEEDED, initial_count);
+      log_responses = 0;
+      pb_log.delete();
+      pb_log_cycle.delete();
+      cq_log.delete();
+      cq_log_cycle.delete();
+      watchdog_cycles = core_cycle + 64 * longint'(total) + 20000;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 256; k++)
+        pool[k] = 8 * (140 + k / 8) + k % 8;
+      c = make_context(QPS_RTS, 16'd64, 8'd50, 4'd1, 3'd0, 16'd1);
+      write_stage(c);
+
+      start = core_cycle;
+      previous = -1;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < total; i++) begin
+        qp = pool[i % 256];
+        guard = 0;
+        while (exhausted_count[qp] < i / 256) begin
+          @(posedge core_clk);
+          guard++;
+          if (guard > 5000)
+            fail($sformatf("QP %0d: no RETRY_EXCEEDED for round %0d", qp, i / 256 - 1));
+        end
+        guard = 0;
+        do begin
+          ahb_write(ADDRESS_COMMAND, command_word(CMD_SETUP, qp, 4'd0), error);
+          guard++;
+          if (guard > 1000)
+            fail("COMMAND refused 1000 times in a row");
+        end while (error);
+        board.add_config(qp, CMD_SETUP, c, '0, 1'b0, core_cycle);
+        if (previous >= 0)
+          db_queue.push_back(post_word(previous, 16'd1));
+        previous = qp;
+      end
+      wait_not_busy();
+      db_queue.push_back(post_word(previous, 16'd1));
+
+      // every QP of the pool fails once per round
+      guard = 0;
+      do begin
+        cycles(64);
+        seen = 0;
+        foreach (pool[k])
+          seen += exhausted_count[pool[k]];
+        guard++;
+        if (guard > 200)
+          fail($sformatf("%0d of %0d retry exhaustions seen", seen, total));
+      end while (seen < total);
+      note($sformatf("%0d retry exhaustions in %0d cycles", total, core_cycle - start));
+
+      // the scoreboard places each timeout by the end of its window
+      cycles(TICK_CYCLES * (1 + 1) + SWEEP_CYCLES + 200);
+      finish_traffic();
+      read_counter(CNT_RETRY_EXCEEDED, final_count);
+      if (final_count - initial_count != 32'(total))
+        fail($sformatf("retry_exceeded went from %0d to %0d over %0d exhaustions", initial_count, final_count, total));
+    endtask
+
     // timeouts with and without progress, exhaustion, re-setup of armed timers
     task test_timeout();
       logic [31:0] counters[COUNTERS];
@@ -2348,6 +2441,86 @@ module tpe_tb;
       check_counters(counters);
       if (counters[CNT_RETRY_EXCEEDED] != 4 + 16)
         fail($sformatf("retry_exceeded %0d, %0d expected", counters[CNT_RETRY_EXCEEDED], 4 + 16));
+
+      // the counter past 2^14
+      exhaust_retries(16384 + 16 - int'(counters[CNT_RETRY_EXCEEDED]));
+      check_counters(counters);
+      if (counters[CNT_RETRY_EXCEEDED] != 32'd16400)
+        fail($sformatf("retry_exceeded %0d, 16400 expected", counters[CNT_RETRY_EXCEEDED]));
+    endtask
+
+    // A TIMEOUT waits behind a full pb_ queue while a SETUP of its QP
+    // arrives. Single cycles of pb_ready then issue the SETUP, which goes
+    // first, and the TIMEOUT exactly distance cycles later. The TIMEOUT holds
+    // the old generation and is dropped, and as the last event of the run it
+    // must write the SETUP's context and send the SETUP's disarm.
+    task timeout_behind_setup(input int qp, input int distance);
+      logic [31:0] status;
+      logic [31:0] timeouts_before;
+      logic [31:0] dropped_before;
+      logic [31:0] timeouts_after;
+      logic [31:0] dropped_after;
+      logic [CTX_W-1:0] result;
+      longint armed;
+      int transfers;
+      bit error;
+      ctx_t c;
+      setup_qp(qp, make_context(QPS_RTS, 16'd64, 8'd50, 4'd1, 3'd3, 16'd8), 1'b1);
+      read_counter(CNT_TIMEOUT_EVENTS, timeouts_before);
+      read_counter(CNT_DROPPED, dropped_before);
+
+      // the POST arms the timer, then acknowledgements fill the pb_ queue
+      pb_ready_percent = 0;
+      db_queue.push_back(post_word(qp, 16'd1));
+      wait_ports_idle();
+      armed = last_db_accept_cycle;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 12; i++)
+        rx_queue.push_back(next_request(filler_qp()));
+      cycles(300);
+
+      // the SETUP waits, and the TIMEOUT is queued by the end of its window
+      c = make_context(QPS_RTS, 16'd64, 8'd50, 4'd1, 3'd3, 16'hffff);
+      write_stage(c);
+      ahb_write(ADDRESS_COMMAND, command_word(CMD_SETUP, qp, 4'd0), error);
+      if (error)
+        fail("COMMAND refused while idle");
+      board.add_config(qp, CMD_SETUP, c, '0, 1'b1, core_cycle);
+      while (core_cycle < armed + TICK_CYCLES * (8 + 1) + SWEEP_CYCLES + 100)
+        @(posedge core_clk);
+      ahb_read_ok(ADDRESS_STATUS, status);
+      if (!status[1])
+        fail("SETUP completed although the pb_ queue was full");
+
+      transfers = pb_transfers;
+      pb_pulses.push_back(core_cycle + 2);
+      pb_pulses.push_back(core_cycle + 2 + distance);
+      cycles(distance + 20);
+      if (pb_transfers - transfers != 2)
+        fail($sformatf("%0d pb_ transfers from two single cycles of pb_ready", pb_transfers - transfers));
+      pb_ready_percent = 100;
+      wait_not_busy();
+      read_result(result);
+      board.observe(STREAM_RESULT, result, qp, core_cycle);
+      setup_context[qp] = c;
+      remote_psn[qp] = c.epsn;
+      window_of[qp] = c.window;
+      wait_quiet();
+
+      // every TIMEOUT of the old generation was dropped
+      read_counter(CNT_TIMEOUT_EVENTS, timeouts_after);
+      read_counter(CNT_DROPPED, dropped_after);
+      note($sformatf("QP %0d: %0d TIMEOUT events dropped, the first %0d cycles behind its SETUP", qp,
+                     timeouts_after - timeouts_before, distance));
+      if (timeouts_after == timeouts_before)
+        fail($sformatf("QP %0d: no TIMEOUT issued behind the SETUP", qp));
+      if (dropped_after - dropped_before != timeouts_after - timeouts_before)
+        fail($sformatf("QP %0d: %0d TIMEOUT events and %0d dropped", qp, timeouts_after - timeouts_before,
+                       dropped_after - dropped_before));
+
+      // the next event sees the SETUP's context
+      rx_queue.push_back(next_request(qp));
+      wait_ports_idle();
     endtask
 
     task test_hazards();
@@ -2360,6 +2533,8 @@ module tpe_tb;
       int qd;
       int qe;
       int position;
+      logic [31:0] timeouts_settled;
+      logic [31:0] timeouts_later;
       watchdog_cycles = 60000;
       start_block(0);
       qa = 8 * 10;
@@ -2459,12 +2634,32 @@ module tpe_tb;
       end
       wait_ports_idle();
 
+      // A timeout dropped at distances 5 to 1 behind a SETUP. No other timer
+      // runs out in this test, so once the disarms are in place no TIMEOUT
+      // may issue in two sweeps. A POST arms each QP's timer only after that,
+      // because an arm would hide a lost disarm.
+      /*verilator unroll_disable*/
+      for (int distance = 5; distance >= 1; distance--)
+        timeout_behind_setup(8 * (90 + distance) + 5, distance);
+      read_counter(CNT_TIMEOUT_EVENTS, timeouts_settled);
+      cycles(2 * SWEEP_CYCLES);
+      read_counter(CNT_TIMEOUT_EVENTS, timeouts_later);
+      if (timeouts_later != timeouts_settled)
+        fail($sformatf("%0d TIMEOUT events after every timer was disarmed", timeouts_later - timeouts_settled));
+      /*verilator unroll_disable*/
+      for (int distance = 5; distance >= 1; distance--)
+        db_queue.push_back(post_word(8 * (90 + distance) + 5, 16'd1));
+      wait_ports_idle();
+
       finish_traffic();
       query_qp(qa);
       query_qp(qb);
       query_qp(qc);
       query_qp(qd);
       query_qp(qe);
+      /*verilator unroll_disable*/
+      for (int distance = 5; distance >= 1; distance--)
+        query_qp(8 * (90 + distance) + 5);
       /*verilator unroll_disable*/
       foreach (fillers[i])
         query_qp(fillers[i]);
@@ -2563,6 +2758,7 @@ module tpe_tb;
       ack_sent[q] = 0;
       traffic_member[q] = 0;
       setup_context[q] = '0;
+      exhausted_count[q] = 0;
     end
     log_responses = 0;
     pin_watch = 0;

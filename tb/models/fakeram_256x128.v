@@ -1,13 +1,4 @@
-// Upset requests from the testbench, for memory BIST runs with a fault
-package fakeram_upset_pkg;
-  string upset_scope = "";
-  int upset_request = 0;
-  int upset_taken = 0;
-endpackage
-
-// Behavioural model of the kit's 256x128 SRAM macro: one port, read before
-// write, read data registered on the rising edge. The read data is unknown
-// after a cycle without chip enable, as in the kit's own model.
+// Behavioural model of the kit's 256x128 SRAM macro
 module fakeram_256x128 (
   input  wire clk,
   input  wire ce_in,
@@ -19,39 +10,79 @@ module fakeram_256x128 (
 
   reg [127:0] mem [0:255];
 
+  // The read data is unknown after a cycle without chip enable, as in the
+  // kit's model, and after a cycle that writes. A single-port macro need not
+  // return the old word while it writes, so no design may rely on it.
   always @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in)
-        mem[addr_in] <= wd_in;
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out <= {128{1'bx}};
+    end else if (ce_in) begin
       rd_out <= mem[addr_in];
     end else begin
       rd_out <= {128{1'bx}};
     end
   end
 
-  import fakeram_upset_pkg::*;
+`ifndef SYNTHESIS
+  // Upset for memory BIST runs with a fault. With +fakeram_upset=SCOPE and
+  // +fakeram_upset_ns=TIME, every macro whose instance path contains SCOPE
+  // inverts bit 0 of rows 0 and 255 on the first falling clock edge at or
+  // after TIME. The path match also finds the flattened instance names of a
+  // netlist, and the falling edge never meets a write.
+  reg [8*256-1:0] path;
+  reg [8*32-1:0] upset_scope;
+  integer upset_ns;
+  reg upset_armed;
 
-  // Each new upset request inverts bit 0 of rows 0 and 255 in every
-  // instance whose path contains the requested scope. It acts on the falling
-  // edge so that it never meets a write.
-  string path;
-  int served = 0;
+  // Both strings are right-aligned with zero bytes in front.
+  function contains;
+    input [8*256-1:0] text;
+    input [8*32-1:0] pattern;
+    integer text_length;
+    integer pattern_length;
+    integer start;
+    integer k;
+    reg same;
+    begin
+      text_length = 0;
+      for (k = 0; k < 256; k = k + 1)
+        if (text[8*k +: 8] != 8'd0)
+          text_length = k + 1;
+      pattern_length = 0;
+      for (k = 0; k < 32; k = k + 1)
+        if (pattern[8*k +: 8] != 8'd0)
+          pattern_length = k + 1;
+      contains = 1'b0;
+      if (pattern_length > 0)
+        for (start = 0; start + pattern_length <= text_length; start = start + 1) begin
+          same = 1'b1;
+          for (k = 0; k < pattern_length; k = k + 1)
+            if (text[8*(start + k) +: 8] != pattern[8*k +: 8])
+              same = 1'b0;
+          if (same)
+            contains = 1'b1;
+        end
+    end
+  endfunction
 
-  initial path = $sformatf("%m");
+  initial begin
+    upset_armed = 1'b0;
+    upset_scope = 0;
+    upset_ns = 0;
+    $sformat(path, "%m");
+    if ($value$plusargs("fakeram_upset=%s", upset_scope) && $value$plusargs("fakeram_upset_ns=%d", upset_ns))
+      upset_armed = contains(path, upset_scope);
+  end
 
   always @(negedge clk) begin
-    if (upset_request != served) begin
-      served = upset_request;
-      for (int i = 0; i + upset_scope.len() <= path.len(); i++) begin
-        if (upset_scope.len() > 0
-            && path.substr(i, i + upset_scope.len() - 1) == upset_scope) begin
-          mem[0][0] = ~mem[0][0];
-          mem[255][0] = ~mem[255][0];
-          upset_taken = upset_taken + 1;
-          break;
-        end
-      end
+    if (upset_armed && $time >= upset_ns) begin
+      mem[0][0] = ~mem[0][0];
+      mem[255][0] = ~mem[255][0];
+      upset_armed = 1'b0;
+      $display("%m: bit 0 of rows 0 and 255 inverted at %0t", $time);
     end
   end
+`endif
 
 endmodule

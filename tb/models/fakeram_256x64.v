@@ -1,6 +1,4 @@
-// Behavioural model of the kit's 256x64 SRAM macro: one port, read before
-// write, read data registered on the rising edge. The read data is unknown
-// after a cycle without chip enable, as in the kit's own model.
+// Behavioural model of the kit's 256x64 SRAM macro
 module fakeram_256x64 (
   input  wire clk,
   input  wire ce_in,
@@ -12,10 +10,14 @@ module fakeram_256x64 (
 
   reg [63:0] mem [0:255];
 
+  // The read data is unknown after a cycle without chip enable, as in the
+  // kit's model, and after a cycle that writes. A single-port macro need not
+  // return the old word while it writes, so no design may rely on it.
   always @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in)
-        mem[addr_in] <= wd_in;
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out <= {64{1'bx}};
+    end else if (ce_in) begin
       rd_out <= mem[addr_in];
     end else begin
       rd_out <= {64{1'bx}};
