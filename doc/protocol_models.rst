@@ -6,8 +6,9 @@ are model-checked with Rumur (Murphi). There are two small models in
 ``model/``, each at the smallest size at which requests collide:
 ``tpe_messages.m`` for the messages between a requester and a responder, and
 ``tpe_pipeline.m`` for the event pipeline, cycle by cycle. ``make -C model``
-runs both, with the failing variants described below, in about three minutes
-on three threads. It is not part of CI.
+runs both, with the failing variants described below, in about eight minutes
+on one thread. It is not part of CI. The ``pipeline_one_bank`` run is started
+on its own (``make -C model pipeline_one_bank``).
 
 Message model
 -------------
@@ -72,17 +73,24 @@ buffered. D takes the macro data or the matched entry. C selects the distance
 2 to 5 bypass from a four-deep history of U's output, and U the distance-1
 bypass from its own output register. W loads the write register, which
 presents the write to the bank in the next cycle, where it replaces the row's
-entry, parks when the read in R takes the bank, or writes the bank. A bank
-with no read and no write drains one unlocked entry, and either entry may be
-chosen. An entry is locked from the cycle in which A matches it until the
-read has passed D.
+entry, parks when the read in R takes the bank, or writes the bank.
+
+The drain is chosen at the start of the cycle, before A searches, as in the
+design. One entry drains per cycle, into a bank that has no read in R and no
+direct write, and either entry may be chosen when both can drain. A write that
+replaces an entry is not a direct write. The replaced entry does not drain in
+that cycle, but another entry of the same bank can, because the bank port is
+free. An entry is locked while a read that matched it is in R or D. A does not
+match an entry that drains in the same cycle, and its read goes to the bank,
+which holds the drained word by the time R reads it.
 
 ========================  =====================================================
 Item                      Model
 ========================  =====================================================
 QPs                       QP 0 and QP 8 (bank 0, rows 0 and 1, timer macro 0),
-                          QP 2 (bank 2, timer macro 1)
-write buffer              2 entries, shared by both banks
+                          and QP 2 (bank 2, timer macro 1) or, in the one-bank
+                          run, QP 16 (bank 0, row 2, timer macro 0)
+write buffer              2 entries, shared by all banks
 timer command queues      8 entries per macro, the sequencer pops every cycle;
                           a second run has 2 entries and a sequencer that may
                           stall in any cycle
@@ -92,6 +100,18 @@ context                   a count of the events applied to the QP
 Every event counts as an event that needs a timer command when it ends its
 run, which is the heaviest load on the timer queues. Counts are kept relative
 to the value that the next event on the QP must see, so they never grow.
+
+A write parks only when the read in R takes its bank, and a read of a buffered
+row is served from the entry, so two rows of one bank can be buffered at once
+only when a third row of that bank is read. With QP 2 in its own bank the
+buffer therefore never holds more than one entry, so the ``pipeline`` run
+never fills the buffer and never sees a replace and a drain in one bank. A
+copy of that run with the invariant "at least one entry free" added held it
+over all 4,897,744 states. The ``pipeline_one_bank`` run puts the third QP in
+bank 0, so that both entries can hold rows of bank 0. Copies of it with an
+assertion against each case reached a replace in one entry while the other
+drains (at a depth of 13 cycles, bench scenario below) and a hold of issue
+for a full buffer (16 cycles).
 
 The checks are:
 
@@ -111,30 +131,38 @@ The checks are:
 Results
 -------
 
-From two runs of ``make -C model`` with three threads (Rumur v2025.02.02,
-``cc -O2 -mcx16``), about three minutes each. State counts of the passing
-runs repeat exactly. A failing variant stops at its first error, so its count
-depends on the threads.
+From one run of ``make -C model`` with one thread (Rumur v2025.02.02,
+``cc -O2 -mcx16``), 480 s in all, on a machine shared with other jobs. The
+``pipeline`` run alone on two threads took 146 s for the same state count. A
+failing variant stops at its first error, so its count depends on the
+threads.
 
 ==========================  ===========  ==========  ========================================
 Run                         States       Time        Result
 ==========================  ===========  ==========  ========================================
-messages                    255,044      4-6 s       no error
-pipeline                    8,423,524    135-154 s   no error
-pipeline_credits            156,175      3 s         no error, both liveness properties hold
-messages_rearm_keeps_gen    174-225      below 1 s   fails as expected
-messages_long_lifetime      48,529-737   1 s         fails as expected
-pipeline_no_w_tag           139,652-     1 s         fails as expected
-                            176,650
-pipeline_no_write_search    18,900-      3 s         fails as expected
-                            407,449
-pipeline_no_entry_lock      12,572-      below 1 s   fails as expected
-                            16,070
+messages                    255,044      9 s         no error
+pipeline                    4,897,744    245 s       no error
+pipeline_credits            149,605      8 s         no error, both liveness properties hold
+messages_rearm_keeps_gen    323          below 1 s   fails as expected
+messages_long_lifetime      72,309       1 s         fails as expected
+pipeline_no_w_tag           257,736      5 s         fails as expected
+pipeline_no_write_search    607,112      17 s        fails as expected
+pipeline_no_entry_lock      82,500       1 s         fails as expected
+pipeline_no_replace_lock    3,312,568    146 s       fails as expected
+pipeline_search_draining    259,852      4 s         fails as expected
+pipeline_one_bank           41,740,000+  2,400 s     stopped unfinished, no result
 ==========================  ===========  ==========  ========================================
 
 Neither model finds a fault in the rules as specified or in the pipeline with
 its adopted fixes. Each variant removes one fix and must fail, which shows
 that the checks can see the fault.
+
+The ``pipeline_one_bank`` run was stopped on one thread at 2,400 s with
+at least 41,740,000 states explored and about 850,000 still queued. It found no
+error in those states, but it has not covered its state space, so it gives no
+result. It is far past the five minutes allowed for a run and must be cut down
+before it can count. The three QPs of that layout are interchangeable, so a
+symmetric QP type is the likely cut.
 
 Counterexamples
 ---------------
@@ -166,6 +194,40 @@ parks in the buffer, and a later event on QP 8 matches it in A. Its read is
 suppressed, so bank 0 is idle and drains that very entry before the read
 reaches D. Bench scenario: a parked write to QP X, then an event on QP X while
 no other read uses the bank, so the bank drains in the cycles between A and D.
+
+**Replaced entry drained with its old word** (``pipeline_no_replace_lock``).
+An event on QP 0 issues in cycle 1, five on QP 8 in cycles 2 to 6, one on
+QP 0 in cycle 7, four on QP 8 in cycles 8 to 11, one on QP 2 in cycle 12 and
+one on QP 0 in cycle 13. QP 0's write of cycle 1's event parks in entry 0 in
+cycle 7 behind the QP 8 read, and the QP 0 event of cycle 7 matches it. That
+event's own write-back replaces entry 0 in cycle 13, while R reads bank 2 and
+bank 0 is idle. In the variant the entry also drains in that cycle and writes
+its old word to the bank, and the QP 0 event in A in cycle 13 skips the
+draining entry, reads the old word from bank 0 and misses the update of cycle
+7's event. In the design the replaced entry does not drain, so that event
+matches the entry. Bench scenario: this sequence, with the result of the last
+event showing both earlier updates on QP 0.
+
+**Draining entry matched** (``pipeline_search_draining``). An event on QP 0
+issues in cycle 1, five on QP 8 in cycles 2 to 6, one on QP 2 in cycle 7 and
+one on QP 0 in cycle 8. QP 0's write parks in entry 0 in cycle 7 behind the
+QP 8 read. In cycle 8, R reads bank 2, so bank 0 drains entry 0 while the QP 0
+event in A matches it. Its read is suppressed and D finds the entry gone. In
+the design that event reads bank 0 in cycle 9 and must include the update of
+cycle 1's event.
+
+**Replace and drain in one bank** (reached in ``pipeline_one_bank``, no
+fault). QP 0, QP 8 and QP 16 are all in bank 0. An event on QP 0 issues in
+cycle 1, five events on QP 8 in cycles 2 to 6, an event on QP 0 in cycle 7,
+four events on QP 16 in cycles 8 to 11, nothing in cycle 12, and an event on
+QP 8 in cycle 13. QP 0's write of cycle 1's event parks in entry 0 in cycle 7
+behind the QP 8 read, and the QP 0 event of cycle 7 matches that entry. QP 8's
+write of cycle 6's event parks in entry 1 in cycle 12 behind a QP 16 read. In
+cycle 13, R is empty, the write-back of cycle 7's event replaces entry 0, and
+entry 1 drains into bank 0. The QP 8 event in A in cycle 13 does not match
+the draining entry and reads bank 0 in cycle 14. Its result must include the
+five earlier updates on QP 8, and a later event on QP 0 must include both
+updates on QP 0.
 
 **Re-arm that keeps the generation** (``messages_rearm_keeps_gen``). Two
 packets are outstanding and the sweep pushes two timeouts of one generation
@@ -209,16 +271,18 @@ The models needed these rules, which the specification should state:
    last packet of every SEND and RETX. The model allows either for SEND and
    sets it for RETX.
 #. A write to a row that already has a buffer entry always goes to that entry,
-   even when the bank is free, and counts as the bank's write, so the bank
-   drains nothing in that cycle.
+   even when the bank is free. It is not a direct write, so another entry of
+   the same bank can drain in that cycle. The replaced entry itself does not
+   drain in that cycle.
 #. A write parks only into an entry that was free at the start of the cycle.
    The collision prediction counts the entries free at the start of the cycle,
    less one when the write now at the bank parks into a new entry, and does not
    count an entry that drains in the same cycle. The row of W's write counts
    as buffered when it has an entry or when the write now at the bank goes to
    that row.
-#. An entry is locked in the cycle in which A matches it, in R and in D. The
-   drain order among unlocked entries is free.
+#. The drain is chosen before A searches, and A does not match the entry that
+   drains. An entry is locked while its read is in R and in D. One entry
+   drains per cycle, and the order among unlocked entries is free.
 #. The timer queue credit check uses the counts at the start of the cycle.
    From issue to pop an entry is held for 6 cycles, so 7 entries allow one
    issue per cycle on one macro and 8 leave one spare.
@@ -238,8 +302,18 @@ queues use the same reserve-at-issue credits as the timer queues, which the
 model covers. ECC, configuration priority and the sweep's own timing are left
 out, and the sweep appears only as a sequencer stall. Liveness is checked only
 with 2-entry timer queues, because Rumur's liveness search over the
-8,423,524 states of the full-rate run did not finish in five minutes (a run
-stopped at 300 s with about 3.7 million of 5.6 million liveness constraints
-still open). The
+full-rate run did not finish in five minutes (on the earlier 8,423,524-state
+form of the model, a run stopped at 300 s with about 3.7 million of 5.6
+million liveness constraints still open). The
 full-rate run checks every safety property and the deadlock rule. Throughput
 is not checked.
+
+The model's drain and hold rules cover the design's but are wider in two
+places. When both entries can drain, either may, while the design drains the
+lowest-numbered one. The collision prediction holds issue only when the read
+takes the bank and W's row is not buffered, while the arbiter holds on every
+predicted write of another QP to the read's bank when no entry is spare. One
+narrowing is left out. The design keeps the entry of the QP that the write
+register holds from draining even when that register holds no valid write
+(after a load whose write-back was cancelled, or while the pipeline is idle),
+until the register loads another QP. This only delays drains.

@@ -1,7 +1,11 @@
 -- Event pipeline A R D C U W, cycle by cycle, with the context bank, write buffer and timer queues
 
 const
-  -- QP 0 and QP 8 share bank 0 (rows 0 and 1) and timer macro 0, QP 2 has bank 2 and macro 1
+  -- QP 0 and QP 8 share bank 0 (rows 0 and 1) and timer macro 0, and the
+  -- third QP is QP 2 (bank 2, macro 1) or, with ONE_BANK, QP 16 (bank 0,
+  -- row 2, macro 0). Two rows of a bank are buffered at once only when a
+  -- third row of that bank is read.
+  ONE_BANK : false;
   QPS : 3;
   NO_QP : 3;
   BANKS : 2;
@@ -27,6 +31,8 @@ const
   W_TAG : true;
   WRITE_SEARCH : true;
   ENTRY_LOCK : true;
+  REPLACE_LOCK : true;
+  SKIP_DRAINING : true;
 
 type
   qp_t : 0..QPS-1;
@@ -78,12 +84,12 @@ var
 
 function bank_of(q : qp_t) : bank_t;
 begin
-  return q = 2 ? 1 : 0;
+  return q = 2 & !ONE_BANK ? 1 : 0;
 end;
 
 function macro_of(q : qp_t) : macro_t;
 begin
-  return q = 2 ? 1 : 0;
+  return q = 2 & !ONE_BANK ? 1 : 0;
 end;
 
 function entry_of(q : qp_t) : hit_t;
@@ -139,6 +145,20 @@ begin
   else
     return NO_ENTRY;
   end;
+end;
+
+-- The drain is chosen before A searches, from R's read, the write register
+-- and the reads in R and D that matched an entry. A write into an existing
+-- entry is not a direct write, so it leaves its bank free for another entry.
+function may_drain(i : entry_t; target : hit_t) : boolean;
+begin
+  return buffer[i].valid
+         & !bank_read(bank_of(buffer[i].qp))
+         & !(write_register.valid & entry_of(write_register.qp) = NO_ENTRY
+             & bank_of(write_register.qp) = bank_of(buffer[i].qp))
+         & !(REPLACE_LOCK & write_register.valid & target = i)
+         & !(ENTRY_LOCK & ((stage[STAGE_R].valid & stage[STAGE_R].hit = i)
+                           | (stage[STAGE_D].valid & stage[STAGE_D].hit = i)));
 end;
 
 function tag_reach() : stage_index_t;
@@ -237,8 +257,7 @@ ruleset offer : offer_t; pop0 : boolean; pop1 : boolean; pick : entry_t do
     c_valid : boolean;
     u_valid : boolean;
     new_write : entry_record_t;
-    drained : boolean;
-    candidate : hit_t;
+    draining : hit_t;
   begin
     -- input buffer
     if waiting = NO_QP then
@@ -253,6 +272,14 @@ ruleset offer : offer_t; pop0 : boolean; pop1 : boolean; pick : entry_t do
     else
       target := NO_ENTRY;
       write_parks := false;
+    end;
+
+    -- drain choice, one entry per cycle
+    draining := NO_ENTRY;
+    for i : entry_t do
+      if may_drain(i, target) & (draining = NO_ENTRY | i = pick) then
+        draining := i;
+      end;
     end;
 
     -- A: hazard tag, buffer search, holds
@@ -270,6 +297,11 @@ ruleset offer : offer_t; pop0 : boolean; pop1 : boolean; pick : entry_t do
         hit := target;
       else
         hit := entry_of(event);
+      end;
+
+      -- An entry that drains now is in the bank by the time R reads it.
+      if SKIP_DRAINING & hit = draining then
+        hit := NO_ENTRY;
       end;
 
       -- The write that W presents next cycle parks when this read takes its
@@ -362,7 +394,11 @@ ruleset offer : offer_t; pop0 : boolean; pop1 : boolean; pick : entry_t do
       d_value := bank[stage[STAGE_R].qp];
     end;
 
-    -- bank port: the write register, then drains
+    -- bank port: the drain takes the entry's word from the start of the cycle
+    if draining != NO_ENTRY then
+      bank[buffer[draining].qp] := buffer[draining].value;
+    end;
+
     if write_register.valid then
       if target != NO_ENTRY then
         buffer[target] := write_register;
@@ -373,25 +409,9 @@ ruleset offer : offer_t; pop0 : boolean; pop1 : boolean; pick : entry_t do
       end;
     end;
 
-    for b : bank_t do
-      if !bank_read(b) & !(write_register.valid & bank_of(write_register.qp) = b) then
-        drained := false;
-        candidate := NO_ENTRY;
-        for i : entry_t do
-          if buffer[i].valid & bank_of(buffer[i].qp) = b
-             & !(ENTRY_LOCK & ((issue & hit = i)
-                               | (stage[STAGE_R].valid & stage[STAGE_R].hit = i)
-                               | (stage[STAGE_D].valid & stage[STAGE_D].hit = i))) then
-            if candidate = NO_ENTRY | i = pick then
-              candidate := i;
-            end;
-          end;
-        end;
-        if candidate != NO_ENTRY then
-          bank[buffer[candidate].qp] := buffer[candidate].value;
-          clear_entry(candidate);
-        end;
-      end;
+    -- a replace that meets the drain keeps its entry
+    if draining != NO_ENTRY & !(write_register.valid & target = draining) then
+      clear_entry(draining);
     end;
 
     -- shift
