@@ -16,8 +16,7 @@ The covering tests are runs of the top-level testbench, named as in its
 core_reset, fab_reset, ahb, ecc, timeout, hazards, random), the pipeline model
 of "Protocol models", and run records under runs/. A finding counts as covered
 only once its run passes. R1 to R6, R8 and C1 to C6 are covered by bench runs
-that pass on the RTL. R7 and R9 are not covered yet, because the layout does
-not meet them.
+that pass on the RTL, and R7 and R9 by the routed layout and its sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -109,26 +108,32 @@ not meet them.
        each local read mux stand in one column, the pair mux is kept as its
        own gates, the macros carry no M6 straps, and the timer stacks stand
        at the east edge.
-     - not yet. "Global-route congestion: bank pairs in one column, timer
-       stacks at the east edge" brings the overflow from 5,031 to 666
-       gcells, and to 48 with the pair mux kept, but not to zero.
+     - run record "Third routing": global route with no overflow (24.5% of
+       capacity used), and detailed route with no violation after 7 passes.
+       Sign-off's routing, drc and lvs checks pass on it.
    * - R8
      - Writing every bank at once costs a cycle without a read per row in each
        read-then-write element, so March C- takes 45N (11,520 cycles), only 4%
        inside the bound of 12,000.
      - minor
-     - Banks 0 to 6 are written in the cycle that reads the next bank, and
-       bank 7 in the cycle that reads it, giving 41N = 10,496 cycles.
-     - mbist (10,505 cycles on the RTL). The routed netlist has not been run.
+     - Banks 0 to 6 are written in the cycle that reads the next bank. The
+       first fix also wrote bank 7 in the cycle that read it (41N), which
+       relied on the macro returning the old word in a read-write cycle, and
+       a single-port SRAM need not. Bank 7 is now written alone in a ninth
+       cycle per row, so the march is 45N = 11,520 cycles, the least that one
+       address bus and one read register allow. The margin is 471 cycles
+       (3.9%), and the bench's SRAM models return unknown read data after a
+       write cycle, so a read taken in a write cycle fails the mbist run.
+     - mbist (11,529 cycles on the RTL)
    * - R9
      - At FF a scan flop and a collar mux give about 43 ps against 58 ps of
        macro hold plus uncertainty when macros and flops share the clock
        arrival, on all 2,504 macro inputs.
      - minor
      - The macros are clocked about 50 ps ahead of the flops.
-     - not yet. The first clock tree puts the macros 24 to 150 ps ahead of
-       the flops instead of 50. The covering check is sign-off hold at the
-       fast corner in every mode.
+     - sign-off hold at the fast corner in every mode, which passes on the
+       third routing (+3.5 ps, run record "Third routing"). There the macros
+       lead the mean register by 39.9 to 77.7 ps at SS, not 50.
    * - C1
      - Event 0 on QP X is in W while event 5 on X is in A. Its write reaches
        the bank one cycle later, meets event 5's read and parks. A compared
@@ -195,3 +200,76 @@ not meet them.
        QP[2:1]. Each sequencer overlaps the next row's read with the current
        row's write and merges commands to the held row.
      - workload, bank_skew, timeout (the sweep under load)
+
+
+Weaknesses found after the review
+---------------------------------
+
+The bench, the protocol models and the layout runs turned up the weaknesses
+below after the review. Each has its test or fix, or stays open with its
+reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 35 20
+
+   * - ID
+     - Weakness
+     - Fix or test
+     - Status
+   * - W1
+     - A write-buffer replace lets another entry of the same bank drain in
+       the same cycle, which the pipeline model did not allow.
+     - The pipeline model now does what the RTL does, and the specification
+       states the drain rule. The model's default layout never holds two
+       entries of one bank, so a one-bank layout and a hazards case that
+       replaces one entry while another drains cover the case itself.
+     - model passes; one-bank layout and bench case in progress
+   * - W2
+     - Bank 7's BIST write relied on the macro returning the old word in a
+       read-write cycle.
+     - Bank 7 is written alone in a ninth cycle per row (R8). The bench's SRAM
+       models give unknown read data after a write cycle, and the old
+       sequence fails the mbist run on them.
+     - closed (mbist, 11,529 cycles)
+   * - W3
+     - No run dropped a timeout at distance 5 behind another event on its QP.
+     - The hazards run drops a timeout 1 to 5 cycles behind a SETUP on its QP.
+       Only a command can overtake a waiting timeout, so the distance cannot
+       be set from the ports behind a receive or doorbell event, whose place
+       depends on the sweep's timing.
+     - closed behind a SETUP; behind a receive or doorbell event not run
+   * - W4
+     - The sign-off mutant on bit 14 of counter 9 survived, because no run
+       reached 16,384 retry exhaustions.
+     - The timeout run ends with 16,380 retry exhaustions and checks COUNTER 9
+       through the register interface.
+     - closed (mutants)
+   * - W5
+     - The fakeram_256x128 bench model declared a ``string``, which plain
+       Verilog readers reject.
+     - Both SRAM models are plain Verilog, and the upset is requested by
+       plusargs.
+     - closed
+   * - W6
+     - Two mutants survive: the clock pin of timer macro 2's entry 1 gate
+       inverted, and the BIST timer chip enable stuck at 1.
+     - Argued equivalent by reasoning. The gate's registers load from an
+       enable that holds for the whole cycle, so either edge captures the
+       same word. The stuck enable adds only idle timer reads whose data no
+       compare takes. Neither argument is proved by a tool.
+     - open
+   * - W7
+     - A QP whose context took an uncorrectable ECC error keeps any armed
+       timer, so its timeout returns an ECC ERROR completion at every sweep
+       until software runs SETUP.
+     - Found by reading the event rules. No run covers it yet.
+     - open
+   * - W8
+     - The write buffer keeps the entry of the write register's held QP from
+       draining even when the register holds no valid write. After a parked
+       last write and idle cycles, that entry stays until the register loads
+       another QP.
+     - Found by reading the RTL against the drain rule. It loses no data, and
+       a read of that row is served from the entry.
+     - open

@@ -107,10 +107,13 @@ The context banks are single-port. A write that meets a read of the same bank
 parks in the write buffer, ``WB_DEPTH`` entries of flops (6, fixed at the first
 synthesis). Each entry holds a bank, a row and the 256-bit encoded word, and a
 row has at most one entry. A write to a buffered row always replaces that
-entry's data, even when its bank is idle. A write that meets the read in R
-takes the lowest entry that was free at the start of the cycle. An entry
-drains to its bank in any cycle in which that bank has neither a read nor a
-direct write.
+entry's data, even when its bank is idle. Such a replace is not a direct write
+and does not use the bank port, and the replaced entry does not drain in that
+cycle, but another entry of the same bank may. A write that meets the read in R
+takes the lowest entry that was free at the start of the cycle. At most one
+entry drains per cycle, the lowest-numbered one whose bank has neither a read
+in R nor a direct write and that no read in R or D has matched. The drain is
+decided at the start of the cycle.
 
 The search in A compares the row with every entry and with the write in the
 write register, because that write may park at the end of the same cycle. A
