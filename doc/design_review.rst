@@ -254,10 +254,13 @@ reason.
    * - W6
      - Two mutants survive: the clock pin of timer macro 2's entry 1 gate
        inverted, and the BIST timer chip enable stuck at 1.
-     - Argued equivalent by reasoning. The gate's registers load from an
-       enable that holds for the whole cycle, so either edge captures the
-       same word. The stuck enable adds only idle timer reads whose data no
-       compare takes. Neither argument is proved by a tool.
+     - Argued equivalent by reasoning. On the inverted clock the entry loads
+       at the falling edge the word it would take at the next rising edge,
+       because its data and enable change only at rising edges, and every
+       reader samples at rising edges. The difference is one of timing, which
+       a simulation without delays cannot show. The stuck enable adds only
+       timer reads whose data no compare takes. Neither argument is proved by
+       a tool.
      - open
    * - W7
      - A QP whose context took an uncorrectable ECC error keeps any armed
