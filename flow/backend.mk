@@ -9,7 +9,7 @@ CORNER_SCRIPTS := flow/scripts/corners.tcl
 ECO ?= 1
 FINAL_SOURCE := $(if $(filter 1,$(ECO)),5_4_eco,5_3_fill)
 
-.PHONY: stitch cts shift_hold groute droute fill final eco views routed-image
+.PHONY: stitch cts shift_hold groute droute pin-check fill final eco views routed-image
 
 # scan chains, stitched by placement
 $(B)/3_3_scan_stitch.stamp: $(B)/3_2_place.odb FORCE
@@ -49,15 +49,30 @@ groute: $(B)/5_1_global_route.odb
 
 # detailed route
 $(B)/5_2_detail_route.stamp: $(B)/5_1_global_route.odb FORCE
-	$(call stamp,routing|detail,$(B)/5_1_global_route.odb $(CORNER_SCRIPTS) flow/scripts/pin_check.tcl flow/scripts/detail_route.tcl)
+	$(call stamp,routing|detail,$(B)/5_1_global_route.odb $(CORNER_SCRIPTS) flow/scripts/detail_route.tcl)
 
 $(B)/5_2_detail_route.odb: $(B)/5_2_detail_route.stamp
 	$(call run,$(OPENROAD) flow/scripts/detail_route.tcl,5_2_detail_route)
 
 droute: $(B)/5_2_detail_route.odb
 
+# every pin reached by its net's routes
+# The check writes only its report, and a miss stops the flow there with the
+# routed database kept for a look.
+define pin_check
+	$(call run,env PIN_CHECK_ODB=$(1) PIN_CHECK_REPORT=$@ $(OPENROAD) flow/scripts/pin_check.tcl,$(basename $(@F)))
+endef
+
+$(B)/5_2_pin_check.stamp: $(B)/5_2_detail_route.odb FORCE
+	$(call stamp,design,$(B)/5_2_detail_route.odb flow/scripts/pin_check.tcl)
+
+$(B)/reports/5_2_pin_check.rpt: $(B)/5_2_pin_check.stamp
+	$(call pin_check,$(B)/5_2_detail_route.odb)
+
+pin-check: $(B)/reports/5_2_pin_check.rpt
+
 # filler cells
-$(B)/5_3_fill.stamp: $(B)/5_2_detail_route.odb FORCE
+$(B)/5_3_fill.stamp: $(B)/5_2_detail_route.odb $(B)/reports/5_2_pin_check.rpt FORCE
 	$(call stamp,routing,$(B)/5_2_detail_route.odb $(CORNER_SCRIPTS) flow/scripts/fill.tcl)
 
 $(B)/5_3_fill.odb: $(B)/5_3_fill.stamp
@@ -70,15 +85,24 @@ $(B)/5_3_fill.spef: $(B)/5_3_fill.odb flow/scripts/extract.tcl
 	$(call run,env EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/scripts/extract.tcl,5_3_extract)
 
 $(B)/5_4_eco.stamp: $(B)/5_3_fill.odb $(B)/5_3_fill.spef FORCE
-	$(call stamp,synthesis|routing|detail,$(B)/5_3_fill.odb $(B)/5_3_fill.spef $(CORNER_SCRIPTS) flow/scripts/pin_check.tcl flow/scripts/hold_cells.tcl flow/scripts/eco.tcl $(CONSTRAINTS))
+	$(call stamp,synthesis|routing|detail,$(B)/5_3_fill.odb $(B)/5_3_fill.spef $(CORNER_SCRIPTS) flow/scripts/hold_cells.tcl flow/scripts/eco.tcl $(CONSTRAINTS))
 
 $(B)/5_4_eco.odb: $(B)/5_4_eco.stamp
 	$(call run,$(OPENROAD) flow/scripts/eco.tcl,5_4_eco)
 
 eco: $(B)/5_4_eco.odb
 
+# the ECO's delay cells are routed again
+$(B)/5_4_pin_check.stamp: $(B)/5_4_eco.odb FORCE
+	$(call stamp,design,$(B)/5_4_eco.odb flow/scripts/pin_check.tcl)
+
+$(B)/reports/5_4_pin_check.rpt: $(B)/5_4_pin_check.stamp
+	$(call pin_check,$(B)/5_4_eco.odb)
+
 # final database, DEF, netlist and GDS
-$(B)/6_final.stamp: $(B)/$(FINAL_SOURCE).odb FORCE
+FINAL_CHECK := $(if $(filter 1,$(ECO)),$(B)/reports/5_4_pin_check.rpt)
+
+$(B)/6_final.stamp: $(B)/$(FINAL_SOURCE).odb $(FINAL_CHECK) FORCE
 	$(call stamp,routing,$(B)/$(FINAL_SOURCE).odb $(CORNER_SCRIPTS) flow/scripts/final.tcl,$(FINAL_SOURCE))
 
 $(B)/6_final.odb: $(B)/6_final.stamp

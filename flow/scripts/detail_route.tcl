@@ -1,6 +1,5 @@
 # Detailed route, signals on M2 to M7
 source [file join [file dirname [info script]] corners.tcl]
-source [file join [file dirname [info script]] pin_check.tcl]
 read_db $build/5_1_global_route.odb
 set_thread_count $detail_route_threads
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -23,10 +22,8 @@ if {![llength $violations]} {
 }
 puts "detailed route: [lindex $violations end] violations, markers in $drc_report"
 
-# Macro pins that the routes miss are joined to their nets' wires. Any pin
-# left open is listed in the report and judged by sign-off's routing and
-# LVS checks; the routed database is kept either way.
-join_open_block_pins $build/reports/detail_route_open_pins.rpt
+# Pins that the routes miss stop the flow in the next step (pin_check.tcl),
+# which reads the database written here.
 
 # Antennas, by the technology LEF's rules (ASAP7 states none).
 check_antennas -report_file $build/reports/antennas.rpt

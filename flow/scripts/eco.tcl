@@ -11,7 +11,6 @@
 # Delay cells for what hold misses remain need the routers again, and are
 # off unless ECO_DELAY_CELLS=1 (see below).
 source [file join [file dirname [info script]] corners.tcl]
-source [file join [file dirname [info script]] pin_check.tcl]
 source [file join [file dirname [info script]] hold_cells.tcl]
 read_db $build/5_3_fill.odb
 set_wire_parasitics
@@ -312,7 +311,6 @@ if {[llength $inserted]} {
   }
   set violations [regexp -all -inline -line {Number of violations = (\d+)} $log]
   puts "ECO detailed route: [lindex $violations end end] violations"
-  join_open_block_pins $build/reports/eco_open_pins.rpt
   filler_placement $fillers
   check_placement -verbose
   global_connect
@@ -343,10 +341,7 @@ foreach name [concat $routed_nets $touched] {
 if {[llength $unrouted]} {
   error "[llength $unrouted] nets have no routes after the ECO, among them [lrange $unrouted 0 4]"
 }
-# The routes still reach every macro pin.
-set opens [open_block_pins]
-if {[llength $opens]} {
-  error "[llength $opens] macro pins not reached after the ECO"
-}
+# Whether the routes still reach every pin is checked in the next step
+# (pin_check.tcl on this database).
 
 write_db $build/5_4_eco.odb

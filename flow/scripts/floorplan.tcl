@@ -131,6 +131,26 @@ foreach inst $placed {
   $inst setPlacementStatus FIRM
 }
 
+# hi macros one M4 track off their lo twin
+# The two macros of a bank face each other with their pins on the same M4
+# tracks, so a net to both pins was one straight M4 run across the channel.
+# Where such a net came down from above near the lo pin, the detailed router
+# split that run at its via and left the short piece to the lo pin out, on
+# every routing (five address pins of bank 4's lo macro). The router's own
+# connectivity check counts only the pins that a wire end touches, so it
+# reported nothing. One track between facing pins gives each pin its own
+# run; the hi macro moves towards the middle band, like the alignment above.
+set pin_pitch [lindex $pin_rows 1]
+foreach inst $placed {
+  if {![regexp {\.u_sram_hi\.} [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set inside [$inst getBBox]
+  set step [expr {[$inside yMin] + [$inside yMax] < [$core yMin] + [$core yMax] ? $pin_pitch : -$pin_pitch}]
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr {$y + $step}]
+  $inst setPlacementStatus FIRM
+}
+
 # Every macro lies in the core, on the site grid and clear of the others.
 foreach inst $placed {
   set box [$inst getBBox]
