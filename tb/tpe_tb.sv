@@ -138,6 +138,7 @@ module tpe_tb;
   int gap_max;
   int rx_gap;
   int db_gap;
+  int rx_idle_after;
   int pb_ready_percent;
   int cq_ready_percent;
   longint pb_pulses[$];
@@ -180,6 +181,7 @@ module tpe_tb;
 
   // response log for directed checks
   bit log_responses;
+  longint rx_log_cycle[$];
   logic [PB_W-1:0] pb_log[$];
   longint pb_log_cycle[$];
   logic [CQ_W-1:0] cq_log[$];
@@ -431,6 +433,8 @@ module tpe_tb;
   function automatic void record_rx(input logic [RX_W-1:0] data);
     board.accept_rx(data, core_cycle);
     rx_accepted++;
+    if (log_responses)
+      rx_log_cycle.push_back(core_cycle);
     last_rx_accept_cycle = core_cycle;
     if (core_cycle >= window_start && core_cycle < window_end)
       window_count++;
@@ -540,6 +544,11 @@ module tpe_tb;
       void'(rx_queue.pop_front());
       if ($urandom_range(99) < rx_gap_percent)
         rx_gap = $urandom_range(gap_max, 1);
+      if (rx_idle_after > 0) begin
+        rx_idle_after--;
+        if (rx_idle_after == 0)
+          rx_gap = 1;
+      end
     end
     if (!rx_valid || rx_taken) begin
       if (rx_gap > 0) begin
@@ -2523,6 +2532,72 @@ module tpe_tb;
       wait_ports_idle();
     endtask
 
+    // QP 0, 8 and 16 share bank 0. They issue one per A-stage cycle: QP 0 in
+    // cycle 1, QP 8 in cycles 2 to 6, QP 0 in cycle 7, QP 16 up to an idle
+    // cycle, then QP 8. With the idle cycle at 12, QP 0's first write parks in
+    // cycle 7 and QP 8's in cycle 12. In cycle 13 QP 0's second write replaces
+    // its entry while QP 8's entry drains, so the QP 8 event of cycle 13 must
+    // find the drained row in the bank. A shift moves the idle cycle and
+    // changes the length of the QP 16 run.
+    task replace_beside_drain(input int shift);
+      logic [31:0] parks_before;
+      logic [31:0] parks_after;
+      int idle_cycle;
+      int least_parks;
+      int pattern[$];
+      longint offset;
+      longint accept;
+      idle_cycle = 12 + shift;
+      read_counter(CNT_WB_PARKS, parks_before);
+      wait_quiet();
+      cycles(16);
+
+      // the pattern by A-stage cycle, the idle cycle left out
+      pattern = '{0, 8, 8, 8, 8, 8, 0};
+      /*verilator unroll_disable*/
+      for (int cycle = 8; cycle < idle_cycle; cycle++)
+        pattern.push_back(16);
+      pattern.push_back(8);
+      rx_log_cycle.delete();
+      pb_log.delete();
+      pb_log_cycle.delete();
+      log_responses = 1;
+      rx_idle_after = idle_cycle - 1;
+      foreach (pattern[i])
+        rx_queue.push_back(next_request(pattern[i]));
+      wait_ports_idle();
+      cycles(20);
+      log_responses = 0;
+
+      // accepted around exactly one idle cycle, each answered 7 cycles later
+      if (rx_log_cycle.size() != pattern.size())
+        fail($sformatf("idle cycle %0d: %0d of %0d events logged", idle_cycle, rx_log_cycle.size(), pattern.size()));
+      foreach (pattern[i]) begin
+        offset = i + ((i >= idle_cycle - 1) ? 1 : 0);
+        accept = rx_log_cycle[i];
+        if (accept - rx_log_cycle[0] != offset)
+          fail($sformatf("idle cycle %0d: event %0d accepted %0d cycles after the first, %0d expected", idle_cycle,
+                         i + 1, accept - rx_log_cycle[0], offset));
+        if (count_pb(pattern[i], PB_ACK, accept + 7, accept + 8) != 1)
+          fail($sformatf("idle cycle %0d: no ACK on QP %0d 7 cycles after its event of cycle %0d", idle_cycle,
+                         pattern[i], offset + 1));
+      end
+
+      // later events of the three QPs see every update of the pattern
+      offer_rx(next_request(0), 2);
+      offer_rx(next_request(8), 2);
+      offer_rx(next_request(16), 2);
+      wait_quiet();
+
+      // parks in cycle 7 and, unless the idle cycle comes before 12, in cycle 12
+      read_counter(CNT_WB_PARKS, parks_after);
+      least_parks = (shift >= 0) ? 2 : 1;
+      note($sformatf("idle cycle %0d: %0d write-buffer parks", idle_cycle, parks_after - parks_before));
+      if (parks_after - parks_before < 32'(least_parks))
+        fail($sformatf("idle cycle %0d: %0d write-buffer parks, at least %0d expected", idle_cycle,
+                       parks_after - parks_before, least_parks));
+    endtask
+
     task test_hazards();
       logic [31:0] counters[COUNTERS];
       int accepted_before;
@@ -2547,6 +2622,9 @@ module tpe_tb;
       setup_qp(qc, make_context(QPS_RTS, 16'd64, 8'd200, 4'd1, 3'd3, 16'hffff), 1'b1);
       setup_qp(qd, make_context(QPS_RTS, 16'd4000, 8'd200, 4'd1, 3'd3, 16'hffff), 1'b1);
       setup_qp(qe, make_context(QPS_RTS, 16'd4000, 8'd200, 4'd1, 3'd3, 16'hffff), 1'b1);
+      /*verilator unroll_disable*/
+      for (int qp = 0; qp <= 16; qp += 8)
+        setup_qp(qp, make_context(QPS_RTS, 16'd4000, 8'd200, 4'd1, 3'd3, 16'hffff), 1'b1);
       fillers.delete();
       /*verilator unroll_disable*/
       for (int i = 0; i < 14; i++) begin
@@ -2576,6 +2654,13 @@ module tpe_tb;
       wait_ports_idle();
       note($sformatf("receive port alone: %0d events in %0d cycles", rx_accepted - accepted_before,
                      last_rx_accept_cycle - first_cycle));
+
+      // a write-buffer replace beside a drain in bank 0, and its neighbours
+      replace_beside_drain(0);
+      /*verilator unroll_disable*/
+      for (int shift = -2; shift <= 2; shift++)
+        if (shift != 0)
+          replace_beside_drain(shift);
 
       // a normal event, a dropped event at distance 1 to 5, then the next event 7 or more behind it
       accepted_before = rx_accepted;
@@ -2657,6 +2742,9 @@ module tpe_tb;
       query_qp(qc);
       query_qp(qd);
       query_qp(qe);
+      query_qp(0);
+      query_qp(8);
+      query_qp(16);
       /*verilator unroll_disable*/
       for (int distance = 5; distance >= 1; distance--)
         query_qp(8 * (90 + distance) + 5);
@@ -2732,6 +2820,7 @@ module tpe_tb;
     gap_max = 4;
     rx_gap = 0;
     db_gap = 0;
+    rx_idle_after = 0;
     pb_ready_percent = 100;
     cq_ready_percent = 100;
     rx_accepted = 0;
