@@ -6,9 +6,9 @@ are model-checked with Rumur (Murphi). There are two small models in
 ``model/``, each at the smallest size at which requests collide:
 ``tpe_messages.m`` for the messages between a requester and a responder, and
 ``tpe_pipeline.m`` for the event pipeline, cycle by cycle. ``make -C model``
-runs both, with the failing variants described below, in about eight minutes
-on one thread. It is not part of CI. The ``pipeline_one_bank`` run is started
-on its own (``make -C model pipeline_one_bank``).
+runs both, in both pipeline layouts and with the failing variants described
+below, in about five minutes on two threads (``THREADS=2``), and no run
+takes more than two. It is not part of CI.
 
 Message model
 -------------
@@ -89,7 +89,7 @@ Item                      Model
 ========================  =====================================================
 QPs                       QP 0 and QP 8 (bank 0, rows 0 and 1, timer macro 0),
                           and QP 2 (bank 2, timer macro 1) or, in the one-bank
-                          run, QP 16 (bank 0, row 2, timer macro 0)
+                          runs, QP 16 (bank 0, row 2, timer macro 0)
 write buffer              2 entries, shared by all banks
 timer command queues      8 entries per macro, the sequencer pops every cycle;
                           a second run has 2 entries and a sequencer that may
@@ -107,11 +107,22 @@ only when a third row of that bank is read. With QP 2 in its own bank the
 buffer therefore never holds more than one entry, so the ``pipeline`` run
 never fills the buffer and never sees a replace and a drain in one bank. A
 copy of that run with the invariant "at least one entry free" added held it
-over all 4,897,744 states. The ``pipeline_one_bank`` run puts the third QP in
-bank 0, so that both entries can hold rows of bank 0. Copies of it with an
-assertion against each case reached a replace in one entry while the other
-drains (at a depth of 13 cycles, bench scenario below) and a hold of issue
-for a full buffer (16 cycles).
+over all 401,220 states. The ``pipeline_one_bank`` runs put the third QP in
+bank 0, so that both entries can hold rows of bank 0. Copies of the reduced
+one-bank model, each with one assertion added, reached these cases:
+
+======================================================  =======  =========
+Case reached                                            Cycles   States
+======================================================  =======  =========
+buffer full                                             8        5,601
+replace of one entry while the other drains into the    13       120,326
+same bank (bench scenario below)
+hold of issue for a full buffer                         16       408,879
+======================================================  =======  =========
+
+The replace-with-drain case and the hold are found at the same depths as in
+the one-bank layout before the reductions below, and the replace-with-drain
+trace is the same sequence of events.
 
 The checks are:
 
@@ -124,45 +135,102 @@ The checks are:
   entry of each row (or the bank, when it has none) holds the last count, and
   the last event of every run has sent its timer command;
 * credits: reserved and queued timer commands never exceed the queue;
-* deadlock: no state without a successor that changes it, and, in the run
-  with stalling sequencers, a waiting event always can issue and the buffer
-  always can drain (Rumur liveness).
+* deadlock: no state without a successor that changes it, and, in the runs
+  with stalling sequencers and in ``pipeline_one_bank_progress`` at full rate,
+  a waiting event always can issue and the buffer always can drain (Rumur
+  liveness).
+
+Reductions
+~~~~~~~~~~
+
+The one-bank layout without reductions was stopped after 2,400 s on one
+thread with 41,740,000 states explored and about 850,000 still queued, so it
+gave no result. Two reductions bring it to 1,138,695 states and 53 s on two
+threads, and neither removes a cycle or an event order from the model.
+
+The QP type is a Rumur scalarset. A QP's bank (and with it its timer macro)
+is a state variable set at the start, so in the one-bank layout the three
+QPs are interchangeable and Rumur keeps one state of each class of states
+that differ only by a renaming of QPs. In the two-bank layout only QP 0 and
+QP 8 can be swapped. The rules never name a QP, so every renaming of a
+reachable state is reachable, which makes the reduction exact.
+
+Fields that no later step reads are undefined at the end of each cycle:
+
+* the context read in R, D and C by an event with a tag, which takes its
+  context from a bypass in C or U;
+* the match index after D, where its lock and its read end;
+* the tag after U;
+* every history entry that no event in R, D, C or U and no write in W will
+  read.
+
+The generated verifier stops with an error on any read of an undefined
+value, so a run that passes has also shown that none of these fields is
+read. The matched index still locks its entry in R and D, and a tagged event
+still reads its bank, so the bank port and the drain are unchanged.
+
+As a check that the reduced model behaves as before, each failing variant
+in the two-bank layout was run on one thread before and after the
+reductions. A run on one thread searches breadth first, so its trace is a
+shortest one, and each variant found a trace of the same length:
+
+==========================  ======  ====================  ===================
+Variant, one thread         Cycles  States before         States after
+==========================  ======  ====================  ===================
+pipeline_no_w_tag           10      257,736               57,235
+pipeline_no_write_search    11      607,112               97,588
+pipeline_no_entry_lock      9       82,500                26,040
+pipeline_no_replace_lock    17      3,312,568             311,608
+pipeline_search_draining    10      259,852               57,674
+==========================  ======  ====================  ===================
+
+A counterexample trace names the QPs ``qp_t_0`` to ``qp_t_2``. In the
+two-bank layout the one with ``home`` 1 is QP 2, and in the one-bank layout
+the names stand for QP 0, QP 8 and QP 16 in any order.
 
 Results
 -------
 
-From one run of ``make -C model`` with one thread (Rumur v2025.02.02,
-``cc -O2 -mcx16``), 480 s in all, on a machine shared with other jobs. The
-``pipeline`` run alone on two threads took 146 s for the same state count. A
-failing variant stops at its first error, so its count depends on the
-threads.
+From one run of ``make -C model THREADS=2`` (Rumur v2025.02.02 with its
+default heuristic symmetry reduction, ``cc -O2 -mcx16``), 284 s in all, on a
+machine shared with other jobs. A failing variant stops at its first error,
+so its count depends on the threads. The ``_one_bank`` variants are the same
+variants with all three QPs in bank 0.
 
-==========================  ===========  ==========  ========================================
-Run                         States       Time        Result
-==========================  ===========  ==========  ========================================
-messages                    255,044      9 s         no error
-pipeline                    4,897,744    245 s       no error
-pipeline_credits            149,605      8 s         no error, both liveness properties hold
-messages_rearm_keeps_gen    323          below 1 s   fails as expected
-messages_long_lifetime      72,309       1 s         fails as expected
-pipeline_no_w_tag           257,736      5 s         fails as expected
-pipeline_no_write_search    607,112      17 s        fails as expected
-pipeline_no_entry_lock      82,500       1 s         fails as expected
-pipeline_no_replace_lock    3,312,568    146 s       fails as expected
-pipeline_search_draining    259,852      4 s         fails as expected
-pipeline_one_bank           41,740,000+  2,400 s     stopped unfinished, no result
-==========================  ===========  ==========  ========================================
+==================================  ===========  ==========  ========================================
+Run                                 States       Time        Result
+==================================  ===========  ==========  ========================================
+messages                            255,044      7 s         no error
+pipeline                            401,220      12 s        no error
+pipeline_one_bank                   1,138,695    41 s        no error
+pipeline_one_bank_progress          1,138,695    110 s       no error, both liveness properties hold
+pipeline_credits                    26,283       1 s         no error, both liveness properties hold
+pipeline_one_bank_credits           492          below 1 s   no error, both liveness properties hold
+messages_rearm_keeps_gen            130          below 1 s   fails as expected
+messages_long_lifetime              41,291       below 1 s   fails as expected
+pipeline_no_w_tag                   3,031        below 1 s   fails as expected
+pipeline_no_write_search            130,036      2 s         fails as expected
+pipeline_no_entry_lock              36,520       below 1 s   fails as expected
+pipeline_no_replace_lock            293,348      8 s         fails as expected
+pipeline_search_draining            10,097       below 1 s   fails as expected
+pipeline_one_bank_no_w_tag          24,217       1 s         fails as expected
+pipeline_one_bank_no_write_search   8,813        below 1 s   fails as expected
+pipeline_one_bank_no_entry_lock     9,667        below 1 s   fails as expected
+pipeline_one_bank_no_replace_lock   491,654      12 s        fails as expected
+pipeline_one_bank_search_draining   42,823       1 s         fails as expected
+==================================  ===========  ==========  ========================================
 
 Neither model finds a fault in the rules as specified or in the pipeline with
-its adopted fixes. Each variant removes one fix and must fail, which shows
-that the checks can see the fault.
+its adopted fixes, in either layout. Each variant removes one fix and must
+fail, which shows that the checks can see the fault.
 
-The ``pipeline_one_bank`` run was stopped on one thread at 2,400 s with
-at least 41,740,000 states explored and about 850,000 still queued. It found no
-error in those states, but it has not covered its state space, so it gives no
-result. It is far past the five minutes allowed for a run and must be cut down
-before it can count. The three QPs of that layout are interchangeable, so a
-symmetric QP type is the likely cut.
+With 2-entry timer queues all three QPs of the one-bank layout share one
+queue, so at most two events are in flight and ``pipeline_one_bank_credits``
+is small. It checks liveness under the heaviest load on one sequencer, and
+the write buffer is covered by ``pipeline_one_bank`` and
+``pipeline_one_bank_progress``. A copy of ``pipeline_one_bank_credits`` in
+which no entry ever drains fails "the write buffer drains" (40,620 states),
+so the liveness check can see a stuck buffer.
 
 Counterexamples
 ---------------
@@ -171,21 +239,21 @@ Each trace below is a shortest one, taken from one run; another run may find
 a different trace of the same length. The testbench should replay each
 scenario on the RTL.
 
-**Distance 5 without the W tag** (``pipeline_no_w_tag``). Two events on QP 8
-issue in cycles 1 and 2, four events on QP 0 (same bank) in cycles 3 to 6, and
-an event on QP 8 in cycle 7. The event of cycle 2 is in W in cycle 7 and is
-not compared, so it keeps its write-back. Its write reaches bank 0 in cycle 8,
-in which the new event reads the same row, and parks. The new event reads the
-old row and misses one update. Bench scenario: an event on a QP, then an event
+**Distance 5 without the W tag** (``pipeline_no_w_tag``). An event on QP 8
+issues in cycle 1, four events on QP 0 (same bank) in cycles 2 to 5, and an
+event on QP 8 in cycle 6. The event of cycle 1 is in W in cycle 6 and is not
+compared, so it keeps its write-back. Its write reaches bank 0 in cycle 7, in
+which the new event reads the same row, and parks. The new event reads the
+old row and misses one update, which U finds in cycle 10. Bench scenario: an event on a QP, then an event
 on the same QP exactly five cycles later, with other QPs or idle cycles
 between and no buffer entry for that row; then an event at distance 7 or more,
 whose result must show both updates.
 
 **Write register left out of the search** (``pipeline_no_write_search``).
-QP 8 issues in cycles 1 and 2, QP 0 in cycles 3, 6 and 7, and QP 8 again in
-cycle 8. The write of cycle 2's event is at the bank in cycle 8 while the read
-of cycle 7's event (QP 0, same bank) takes the port, so it parks at the end of
-cycle 8. The QP 8 event in A in cycle 8 does not see it and reads the old row.
+QP 8 issues in cycle 1, QP 0 in cycles 2 to 6, and QP 8 again in cycle 7.
+The write of cycle 1's event is at the bank in cycle 7 while the read of
+cycle 6's event (QP 0, same bank) takes the port, so it parks at the end of
+cycle 7. The QP 8 event in A in cycle 7 does not see it and reads the old row.
 Bench scenario: two QPs of one bank, an event on QP X, and an event on QP X at
 distance 6 while a read of the other QP collides with X's write.
 
@@ -206,7 +274,9 @@ its old word to the bank, and the QP 0 event in A in cycle 13 skips the
 draining entry, reads the old word from bank 0 and misses the update of cycle
 7's event. In the design the replaced entry does not drain, so that event
 matches the entry. Bench scenario: this sequence, with the result of the last
-event showing both earlier updates on QP 0.
+event showing both earlier updates on QP 0. In the one-bank layout
+(``pipeline_one_bank_no_replace_lock``) the trace is the same with cycle 12
+idle instead of the QP 2 event.
 
 **Draining entry matched** (``pipeline_search_draining``). An event on QP 0
 issues in cycle 1, five on QP 8 in cycles 2 to 6, one on QP 2 in cycle 7 and
@@ -216,7 +286,7 @@ event in A matches it. Its read is suppressed and D finds the entry gone. In
 the design that event reads bank 0 in cycle 9 and must include the update of
 cycle 1's event.
 
-**Replace and drain in one bank** (reached in ``pipeline_one_bank``, no
+**Replace and drain in one bank** (reached in the one-bank layout, no
 fault). QP 0, QP 8 and QP 16 are all in bank 0. An event on QP 0 issues in
 cycle 1, five events on QP 8 in cycles 2 to 6, an event on QP 0 in cycle 7,
 four events on QP 16 in cycles 8 to 11, nothing in cycle 12, and an event on
@@ -300,13 +370,15 @@ BAD_REQUEST, QP_NOT_READY) change no state and are left out.
 The pipeline model has no event kinds, responses or output queues. The output
 queues use the same reserve-at-issue credits as the timer queues, which the
 model covers. ECC, configuration priority and the sweep's own timing are left
-out, and the sweep appears only as a sequencer stall. Liveness is checked only
-with 2-entry timer queues, because Rumur's liveness search over the
-full-rate run did not finish in five minutes (on the earlier 8,423,524-state
-form of the model, a run stopped at 300 s with about 3.7 million of 5.6
-million liveness constraints still open). The
-full-rate run checks every safety property and the deadlock rule. Throughput
-is not checked.
+out, and the sweep appears only as a sequencer stall. Liveness at full rate
+(8-entry timer queues) is checked in the one-bank layout only, in its own
+run, because the liveness search more than doubles the run time. The
+two-bank full-rate run checks every safety property and the deadlock rule.
+Throughput is not checked.
+
+The symmetry reduction and the undefined fields of the pipeline model leave
+out no behavior, as described under Reductions above. They change only the
+names in a trace.
 
 The model's drain and hold rules cover the design's but are wider in two
 places. When both entries can drain, either may, while the design drains the

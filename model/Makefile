@@ -6,13 +6,17 @@ RUMUR ?= rumur
 CC ?= cc
 CFLAGS ?= -O2 -mcx16
 
-# per run: model, optional sed edit of one constant, expected verifier line
-RUNS = messages pipeline pipeline_credits \
-       messages_rearm_keeps_gen messages_long_lifetime pipeline_no_w_tag pipeline_no_write_search pipeline_no_entry_lock \
-       pipeline_no_replace_lock pipeline_search_draining
+# per run: model, optional sed edit of constants (one s/^.../ per line
+# changed), expected verifier line
+RUNS = messages pipeline pipeline_one_bank pipeline_one_bank_progress \
+       pipeline_credits pipeline_one_bank_credits \
+       messages_rearm_keeps_gen messages_long_lifetime \
+       pipeline_no_w_tag pipeline_no_write_search pipeline_no_entry_lock \
+       pipeline_no_replace_lock pipeline_search_draining \
+       pipeline_one_bank_no_w_tag pipeline_one_bank_no_write_search pipeline_one_bank_no_entry_lock \
+       pipeline_one_bank_no_replace_lock pipeline_one_bank_search_draining
 
-# three QPs in one bank, run on its own: make -C model pipeline_one_bank
-LONG_RUNS = pipeline_one_bank
+ONE_BANK = s/^  ONE_BANK : false;/  ONE_BANK : true;/
 
 messages.model = tpe_messages.m
 messages.expect = No error found
@@ -29,12 +33,20 @@ pipeline.model = tpe_pipeline.m
 pipeline.expect = No error found
 
 pipeline_one_bank.model = tpe_pipeline.m
-pipeline_one_bank.edit = s/^  ONE_BANK : false;/  ONE_BANK : true;/
+pipeline_one_bank.edit = $(ONE_BANK)
 pipeline_one_bank.expect = No error found
+
+pipeline_one_bank_progress.model = tpe_pipeline.m
+pipeline_one_bank_progress.edit = $(ONE_BANK);s/^  CHECK_PROGRESS : SEQUENCER_STALLS;/  CHECK_PROGRESS : true;/
+pipeline_one_bank_progress.expect = No error found
 
 pipeline_credits.model = tpe_pipeline.m
 pipeline_credits.edit = s/^  TIMER_SLOTS : 8;/  TIMER_SLOTS : 2;/
 pipeline_credits.expect = No error found
+
+pipeline_one_bank_credits.model = tpe_pipeline.m
+pipeline_one_bank_credits.edit = $(ONE_BANK);$(pipeline_credits.edit)
+pipeline_one_bank_credits.expect = No error found
 
 pipeline_no_w_tag.model = tpe_pipeline.m
 pipeline_no_w_tag.edit = s/^  W_TAG : true;/  W_TAG : false;/
@@ -56,22 +68,30 @@ pipeline_search_draining.model = tpe_pipeline.m
 pipeline_search_draining.edit = s/^  SKIP_DRAINING : true;/  SKIP_DRAINING : false;/
 pipeline_search_draining.expect = matched write-buffer entry left before the read passed D
 
+# the same variants with all three QPs in bank 0
+ONE_BANK_VARIANTS = no_w_tag no_write_search no_entry_lock no_replace_lock search_draining
+$(foreach v,$(ONE_BANK_VARIANTS),$(eval pipeline_one_bank_$(v).model = tpe_pipeline.m))
+$(foreach v,$(ONE_BANK_VARIANTS),$(eval pipeline_one_bank_$(v).edit = $(ONE_BANK);$(pipeline_$(v).edit)))
+$(foreach v,$(ONE_BANK_VARIANTS),$(eval pipeline_one_bank_$(v).expect = $(pipeline_$(v).expect)))
+
 # the message model ends in a failed QP, which has no successor but a no-op
 messages.deadlock = stuck
 messages_rearm_keeps_gen.deadlock = stuck
 messages_long_lifetime.deadlock = stuck
 
-.PHONY: model $(RUNS) $(LONG_RUNS)
+.PHONY: model $(RUNS)
 model: $(RUNS)
 
 # A variant must fail with its expected message, and a run passes only on
 # the verifier's own "No error found".
-$(RUNS) $(LONG_RUNS):
+$(RUNS):
 	@mkdir -p $(BUILD)
 	cp $($@.model) $(BUILD)/$@.m
 	@if [ -n '$($@.edit)' ]; then \
-	  sed -i '$($@.edit)' $(BUILD)/$@.m && ! cmp -s $($@.model) $(BUILD)/$@.m \
-	  || { echo "$@: variant edit did not apply"; exit 1; }; fi
+	  sed -i '$($@.edit)' $(BUILD)/$@.m; \
+	  edits=$$(printf '%s\n' '$($@.edit)' | grep -o 's/^' | wc -l); \
+	  changed=$$(diff $($@.model) $(BUILD)/$@.m | grep -c '^>'); \
+	  [ "$$changed" -eq "$$edits" ] || { echo "$@: $$changed of $$edits variant edits applied"; exit 1; }; fi
 	$(RUMUR) --threads $(THREADS) --deadlock-detection $(or $($@.deadlock),stuttering) \
 	  --output $(BUILD)/$@.c $(BUILD)/$@.m
 	$(CC) $(CFLAGS) -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread

@@ -7,7 +7,6 @@ const
   -- third row of that bank is read.
   ONE_BANK : false;
   QPS : 3;
-  NO_QP : 3;
   BANKS : 2;
   MACROS : 2;
   WB_DEPTH : 2;
@@ -16,7 +15,8 @@ const
   -- sequencer pops every cycle; with fewer it may stall in any cycle.
   TIMER_SLOTS : 8;
   SEQUENCER_STALLS : TIMER_SLOTS < 8;
-  -- the liveness search is too slow for the full-rate state space
+  -- At full rate the liveness search more than doubles the run time, so it
+  -- runs apart, in the one-bank layout.
   CHECK_PROGRESS : SEQUENCER_STALLS;
   VALUES : 4;
 
@@ -35,8 +35,9 @@ const
   SKIP_DRAINING : true;
 
 type
-  qp_t : 0..QPS-1;
-  offer_t : 0..QPS;
+  -- The QPs differ only in their bank, which is kept in the state, so Rumur
+  -- reduces by symmetry over the QPs that share a bank.
+  qp_t : scalarset(QPS);
   bank_t : 0..BANKS-1;
   macro_t : 0..MACROS-1;
   entry_t : 0..WB_DEPTH-1;
@@ -70,7 +71,9 @@ type
   end;
 
 var
-  waiting : offer_t;
+  home : array [qp_t] of bank_t;
+  waiting_valid : boolean;
+  waiting : qp_t;
   stage : array [stage_index_t] of stage_t;
   history : array [1..4] of history_t;
   write_register : entry_record_t;
@@ -84,12 +87,12 @@ var
 
 function bank_of(q : qp_t) : bank_t;
 begin
-  return q = 2 & !ONE_BANK ? 1 : 0;
+  return home[q];
 end;
 
 function macro_of(q : qp_t) : macro_t;
 begin
-  return q = 2 & !ONE_BANK ? 1 : 0;
+  return home[q];
 end;
 
 function entry_of(q : qp_t) : hit_t;
@@ -172,6 +175,22 @@ begin
   stage[s].valid := false;
 end;
 
+-- History entry k is read by the event in C whose tag is k + 1, by the
+-- events in D and R when they reach C, and entry 1 also by U and W.
+function history_read(k : 1..4) : boolean;
+begin
+  if k = 1 & ((stage[STAGE_U].valid & stage[STAGE_U].tag = STAGE_R)
+              | (stage[STAGE_W].valid & stage[STAGE_W].last)) then
+    return true;
+  end;
+  for s := STAGE_R to STAGE_C do
+    if stage[s].valid & stage[s].tag >= STAGE_D & stage[s].tag + s = k + 1 + STAGE_C then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
 procedure clear_entry(i : entry_t);
 begin
   undefine buffer[i];
@@ -202,9 +221,14 @@ begin
   end;
 end;
 
-startstate
+-- With two banks, any one QP is the one in bank 2.
+ruleset far : qp_t do startstate
 begin
-  waiting := NO_QP;
+  for q : qp_t do
+    home[q] := !ONE_BANK & q = far ? 1 : 0;
+  end;
+  waiting_valid := false;
+  undefine waiting;
   for s : stage_index_t do
     clear_stage(s);
   end;
@@ -226,19 +250,12 @@ begin
     queued[m] := 0;
   end;
 end;
+end;
 
--- One core cycle. The rule's parameters are the inputs of the cycle: a new
--- event (when none waits), the timer sequencers' pops and the drain choice.
-
-ruleset offer : offer_t; pop0 : boolean; pop1 : boolean; pick : entry_t do
-  rule "cycle"
-    (waiting = NO_QP | offer = NO_QP)
-    & (pop0 ? queued[0] > 0 : queued[0] = 0 | SEQUENCER_STALLS)
-    & (pop1 ? queued[1] > 0 : queued[1] = 0 | SEQUENCER_STALLS)
-    & (pick = 0 | free_entries() = 0)
-  ==>
+-- One core cycle, after the input buffer. The parameters are the timer
+-- sequencers' pops and the drain choice.
+procedure cycle(pop0 : boolean; pop1 : boolean; pick : entry_t);
   var
-    event : offer_t;
     tag : tag_t;
     hit : hit_t;
     target : hit_t;
@@ -249,7 +266,7 @@ ruleset offer : offer_t; pop0 : boolean; pop1 : boolean; pick : entry_t do
     w_row_buffered : boolean;
     seen : value_t;
     updated : value_t;
-    u_qp : offer_t;
+    u_qp : qp_t;
     read_value : value_t;
     c_value : value_t;
     d_value : value_t;
@@ -259,12 +276,6 @@ ruleset offer : offer_t; pop0 : boolean; pop1 : boolean; pick : entry_t do
     new_write : entry_record_t;
     draining : hit_t;
   begin
-    -- input buffer
-    if waiting = NO_QP then
-      waiting := offer;
-    end;
-    event := waiting;
-
     -- write register's target this cycle
     if write_register.valid then
       target := write_target();
@@ -286,17 +297,17 @@ ruleset offer : offer_t; pop0 : boolean; pop1 : boolean; pick : entry_t do
     issue := false;
     tag := 0;
     hit := NO_ENTRY;
-    if event != NO_QP then
+    if waiting_valid then
       for s := STAGE_W to STAGE_R by -1 do
-        if s <= tag_reach() & stage[s].valid & stage[s].qp = event then
+        if s <= tag_reach() & stage[s].valid & stage[s].qp = waiting then
           tag := s;
         end;
       end;
 
-      if WRITE_SEARCH & write_register.valid & write_register.qp = event & target != NO_ENTRY then
+      if WRITE_SEARCH & write_register.valid & write_register.qp = waiting & target != NO_ENTRY then
         hit := target;
       else
-        hit := entry_of(event);
+        hit := entry_of(waiting);
       end;
 
       -- An entry that drains now is in the bank by the time R reads it.
@@ -307,8 +318,8 @@ ruleset offer : offer_t; pop0 : boolean; pop1 : boolean; pick : entry_t do
       -- The write that W presents next cycle parks when this read takes its
       -- bank, so issue holds unless that write has an entry to go to.
       w_writes := stage[STAGE_W].valid & stage[STAGE_W].last
-                  & !(stage[STAGE_W].qp = event & STAGE_W <= tag_reach());
-      collision := w_writes & hit = NO_ENTRY & bank_of(stage[STAGE_W].qp) = bank_of(event);
+                  & !(stage[STAGE_W].qp = waiting & STAGE_W <= tag_reach());
+      collision := w_writes & hit = NO_ENTRY & bank_of(stage[STAGE_W].qp) = bank_of(waiting);
       if w_writes then
         w_row_buffered := entry_of(stage[STAGE_W].qp) != NO_ENTRY
                           | (write_register.valid & write_register.qp = stage[STAGE_W].qp & target != NO_ENTRY);
@@ -316,18 +327,17 @@ ruleset offer : offer_t; pop0 : boolean; pop1 : boolean; pick : entry_t do
         w_row_buffered := false;
       end;
 
-      issue := reserved[macro_of(event)] + queued[macro_of(event)] < TIMER_SLOTS
+      issue := reserved[macro_of(waiting)] + queued[macro_of(waiting)] < TIMER_SLOTS
                & !(collision & !w_row_buffered & free_entries() - (write_parks ? 1 : 0) = 0);
     end;
 
     if issue then
       for s := STAGE_R to STAGE_W do
-        if s <= tag_reach() & stage[s].valid & stage[s].qp = event then
+        if s <= tag_reach() & stage[s].valid & stage[s].qp = waiting then
           stage[s].last := false;
         end;
       end;
-      reserved[macro_of(event)] := reserved[macro_of(event)] + 1;
-      waiting := NO_QP;
+      reserved[macro_of(waiting)] := reserved[macro_of(waiting)] + 1;
     end;
 
     -- timer sequencers
@@ -354,7 +364,6 @@ ruleset offer : offer_t; pop0 : boolean; pop1 : boolean; pick : entry_t do
 
     -- U: distance-1 bypass and the update
     u_valid := stage[STAGE_U].valid;
-    u_qp := NO_QP;
     if u_valid then
       u_qp := stage[STAGE_U].qp;
       if stage[STAGE_U].tag = STAGE_R then
@@ -372,7 +381,7 @@ ruleset offer : offer_t; pop0 : boolean; pop1 : boolean; pick : entry_t do
     if c_valid then
       if stage[STAGE_C].tag >= STAGE_D then
         c_value := history[stage[STAGE_C].tag - 1].value;
-      else
+      elsif stage[STAGE_C].tag = 0 then
         c_value := stage[STAGE_C].value;
       end;
     end;
@@ -383,14 +392,14 @@ ruleset offer : offer_t; pop0 : boolean; pop1 : boolean; pick : entry_t do
       if stage[STAGE_D].hit != NO_ENTRY then
         assert buffer[stage[STAGE_D].hit].valid & buffer[stage[STAGE_D].hit].qp = stage[STAGE_D].qp
           "matched write-buffer entry left before the read passed D";
-        read_value := buffer[stage[STAGE_D].hit].value;
-      else
-        read_value := stage[STAGE_D].value;
+      end;
+      if stage[STAGE_D].tag = 0 then
+        read_value := stage[STAGE_D].hit != NO_ENTRY ? buffer[stage[STAGE_D].hit].value : stage[STAGE_D].value;
       end;
     end;
 
     -- R: the macro samples the row
-    if stage[STAGE_R].valid & stage[STAGE_R].hit = NO_ENTRY then
+    if stage[STAGE_R].valid & stage[STAGE_R].hit = NO_ENTRY & stage[STAGE_R].tag = 0 then
       d_value := bank[stage[STAGE_R].qp];
     end;
 
@@ -414,34 +423,42 @@ ruleset offer : offer_t; pop0 : boolean; pop1 : boolean; pick : entry_t do
       clear_entry(draining);
     end;
 
-    -- shift
+    -- Shift. Data that no later step reads is undefined, to avoid states that
+    -- differ only in it: the read data of an event with a tag, which takes a
+    -- bypass, the match index after D and the tag after U.
     stage[STAGE_W] := stage[STAGE_U];
     if stage[STAGE_W].valid then
       undefine stage[STAGE_W].value;
+      undefine stage[STAGE_W].tag;
     end;
     stage[STAGE_U] := stage[STAGE_C];
-    if c_valid then
+    if c_valid & stage[STAGE_U].tag != STAGE_R then
       stage[STAGE_U].value := c_value;
     end;
     stage[STAGE_C] := stage[STAGE_D];
     if d_valid then
-      stage[STAGE_C].value := read_value;
+      undefine stage[STAGE_C].hit;
+      if stage[STAGE_C].tag = 0 then
+        stage[STAGE_C].value := read_value;
+      end;
     end;
     stage[STAGE_D] := stage[STAGE_R];
     if stage[STAGE_D].valid then
-      if stage[STAGE_D].hit = NO_ENTRY then
+      if stage[STAGE_D].hit = NO_ENTRY & stage[STAGE_D].tag = 0 then
         stage[STAGE_D].value := d_value;
       else
         undefine stage[STAGE_D].value;
       end;
     end;
     if issue then
+      waiting_valid := false;
       stage[STAGE_R].valid := true;
-      stage[STAGE_R].qp := event;
+      stage[STAGE_R].qp := waiting;
       stage[STAGE_R].tag := tag;
       stage[STAGE_R].hit := hit;
       stage[STAGE_R].last := true;
       undefine stage[STAGE_R].value;
+      undefine waiting;
     else
       clear_stage(STAGE_R);
     end;
@@ -463,6 +480,38 @@ ruleset offer : offer_t; pop0 : boolean; pop1 : boolean; pick : entry_t do
     if u_valid then
       rebase(u_qp);
     end;
+
+    -- unread history
+    for k := 1 to 4 do
+      if history[k].valid & !history_read(k) then
+        undefine history[k];
+        history[k].valid := false;
+      end;
+    end;
+  end;
+
+ruleset offer : qp_t; pop0 : boolean; pop1 : boolean; pick : entry_t do
+  rule "event arrives"
+    !waiting_valid
+    & (pop0 ? queued[0] > 0 : queued[0] = 0 | SEQUENCER_STALLS)
+    & (pop1 ? queued[1] > 0 : queued[1] = 0 | SEQUENCER_STALLS)
+    & (pick = 0 | free_entries() = 0)
+  ==>
+  begin
+    waiting_valid := true;
+    waiting := offer;
+    cycle(pop0, pop1, pick);
+  end;
+end;
+
+ruleset pop0 : boolean; pop1 : boolean; pick : entry_t do
+  rule "no event arrives"
+    (pop0 ? queued[0] > 0 : queued[0] = 0 | SEQUENCER_STALLS)
+    & (pop1 ? queued[1] > 0 : queued[1] = 0 | SEQUENCER_STALLS)
+    & (pick = 0 | free_entries() = 0)
+  ==>
+  begin
+    cycle(pop0, pop1, pick);
   end;
 end;
 
@@ -497,7 +546,7 @@ invariant "bank and buffer hold the last value once the pipeline is empty"
     end;
 
 liveness "a waiting event issues"
-  !CHECK_PROGRESS | waiting = NO_QP;
+  !CHECK_PROGRESS | !waiting_valid;
 
 liveness "the write buffer drains"
   !CHECK_PROGRESS | free_entries() = WB_DEPTH;
