@@ -222,9 +222,12 @@ reason.
        the same cycle, which the pipeline model did not allow.
      - The pipeline model now does what the RTL does, and the specification
        states the drain rule. The model's default layout never holds two
-       entries of one bank, so a one-bank layout and a hazards case that
-       replaces one entry while another drains cover the case itself.
-     - model passes; one-bank layout and bench case in progress
+       entries of one bank, so a one-bank layout (which reaches the case in
+       13 cycles) and a hazards case that replaces one entry while another
+       drains cover the case itself. An RTL-only probe outside the bench saw
+       the hazards case reach it once per run. The bench cannot hold the probe,
+       because the same bench runs on the netlist.
+     - closed (pipeline model, both layouts; hazards)
    * - W2
      - Bank 7's BIST write relied on the macro returning the old word in a
        read-write cycle.
