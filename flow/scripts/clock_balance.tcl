@@ -24,6 +24,12 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+proc median {values} {
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  return [expr {([lindex $sorted [expr {($count - 1) / 2}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -47,10 +53,9 @@ proc iterm_name {iterm} {
 }
 
 # Clock pins of the registers of a clock, macros aside, grouped by branch.
-# A branch starts at the clock pin of the nearest clock gate above the
-# register, or for ungated registers at the input of the tree builder's
-# register-tree root buffer (clkbuf_regs_*), where a delay can be added for
-# the whole branch.
+# A branch starts at the clock pin of the clock gate that drives the
+# register, or for an ungated register at the input of its leaf buffer, where
+# a delay can be added for the whole branch.
 proc clock_branches {clock} {
   sta::worst_slack_cmd max
   set branches [dict create]
@@ -58,21 +63,12 @@ proc clock_branches {clock} {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} continue
     if {[clock_arrival $pin $clock slow] eq ""} continue
-    set net [[$inst findITerm [sta::get_name [$pin port]]] getNet]
-    set head ""
-    while {$head eq ""} {
-      set driver [net_driver $net]
-      if {$driver eq ""} break
-      if {[string match ICG* [[$driver getMaster] getName]]} {
-        set head "[$driver getName]/CLK"
-      } elseif {[string match clkbuf_regs_* [$driver getName]]} {
-        set head [iterm_name [input_pin $driver]]
-      } else {
-        set net [[input_pin $driver] getNet]
-      }
-    }
-    if {$head ne ""} {
-      dict lappend branches $head $pin
+    set driver [net_driver [[$inst findITerm [sta::get_name [$pin port]]] getNet]]
+    if {$driver eq ""} continue
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      dict lappend branches "[$driver getName]/CLK" $pin
+    } else {
+      dict lappend branches [iterm_name [input_pin $driver]] $pin
     }
   }
   return $branches
@@ -149,12 +145,15 @@ proc insert_pad_cell {pin cell name} {
 # input slew). The first round inserts a whole chain from the table above,
 # aimed a tenth short because a chain overshoots more often than not. Each
 # later round scales the table by what the item's chain measured and swaps,
-# adds or removes one cell where that comes closer at the worse corner.
-proc pad_clock_pins {items prefix tolerance rounds} {
+# adds or removes one cell where that comes closer at the worse corner. Only
+# the table's cells that match pattern are used.
+proc pad_clock_pins {items prefix tolerance rounds pattern} {
   global clock_pad_cells
   set cells {}
   dict for {cell delays} $clock_pad_cells {
-    lappend cells [list $cell {*}$delays]
+    if {[string match $pattern $cell]} {
+      lappend cells [list $cell {*}$delays]
+    }
   }
   set estimates [dict create {*}[concat {*}[lmap entry $cells { list [lindex $entry 0] [lrange $entry 1 2] }]]]
   set chains [dict create]
@@ -236,7 +235,7 @@ proc pad_clock_pins {items prefix tolerance rounds} {
           }
         }
       }
-      if {[llength $chain] > 1} {
+      if {[llength $chain]} {
         set last [lindex $chain end]
         lassign [dict get $estimates [[$last getMaster] getName]] old_slow old_fast
         set left [expr {max(abs($error_slow + $old_slow * $scale_slow), abs($error_fast + $old_fast * $scale_fast))}]
@@ -275,9 +274,13 @@ proc pad_clock_pins {items prefix tolerance rounds} {
   return $inserted
 }
 
-# Balances a clock's branches at both corners: every branch is padded up to
-# the latest branch's mean arrival. Returns the number of cells.
-proc balance_branches {clock tolerance rounds} {
+# Balances a clock's branches at both corners: every branch whose mean
+# arrival is more than tolerance ahead of the target at either corner is
+# padded up to it. The target is the median register, or with latest the
+# latest branch. Clock gates are padded with buffers only: a delay cell's
+# slow edge made the gate behind it up to 45 ps later than the cell's own
+# delay. Returns the number of cells.
+proc balance_branches {clock target tolerance rounds} {
   set branches [clock_branches $clock]
   if {[dict size $branches] < 2} {
     return 0
@@ -285,18 +288,30 @@ proc balance_branches {clock tolerance rounds} {
   sta::worst_slack_cmd max
   set means_slow [branch_means $branches $clock slow]
   set means_fast [branch_means $branches $clock fast]
-  set target_slow [tcl::mathfunc::max {*}[dict values $means_slow]]
-  set target_fast [tcl::mathfunc::max {*}[dict values $means_fast]]
+  if {$target eq "latest"} {
+    set target_slow [tcl::mathfunc::max {*}[dict values $means_slow]]
+    set target_fast [tcl::mathfunc::max {*}[dict values $means_fast]]
+  } else {
+    set target_slow [median [register_arrivals $clock slow]]
+    set target_fast [median [register_arrivals $clock fast]]
+  }
   set items {}
   dict for {head pins} $branches {
+    set mean_slow [dict get $means_slow $head]
+    set mean_fast [dict get $means_fast $head]
+    if {max($target_slow - $mean_slow, $target_fast - $mean_fast) <= $tolerance} continue
     set probe "[file dirname $head]/[expr {[string match */CLK $head] ? "GCLK" : "Y"}]"
     lappend items [list $head $probe $clock \
-      [expr {[dict get $means_slow $head] - [pin_arrival $probe $clock slow]}] \
-      [expr {[dict get $means_fast $head] - [pin_arrival $probe $clock fast]}] \
+      [expr {$mean_slow - [pin_arrival $probe $clock slow]}] \
+      [expr {$mean_fast - [pin_arrival $probe $clock fast]}] \
       $target_slow $target_fast]
   }
-  puts [format "%s: %d branches, target %.1f ps slow, %.1f ps fast" $clock [llength $items] $target_slow $target_fast]
-  return [pad_clock_pins $items "${clock}_balance" $tolerance $rounds]
+  puts [format "%s: %d branches, %d early, target %.1f ps slow, %.1f ps fast" $clock \
+    [dict size $branches] [llength $items] $target_slow $target_fast]
+  if {![llength $items]} {
+    return 0
+  }
+  return [pad_clock_pins $items "${clock}_balance" $tolerance $rounds BUF*]
 }
 
 # Arrivals at the registers' clock pins, macros aside.
@@ -317,10 +332,64 @@ proc register_mean {clock corner} {
   return [mean [register_arrivals $clock $corner]]
 }
 
-# Pads each macro's clock pin to lead ps ahead of the mean register at both
-# corners. The tree builder hangs the macros on the clock gates' tree, which
-# reaches them well ahead of the registers. The clock pin takes 25 fF, so a
-# BUFx8 drives it and the delay cells go in front of that buffer.
+
+# A trunk of its own for the macros. For each quarter of the core, a root
+# buffer beside the tree's root buffer, on the clock port's net, drives the
+# wire to a buffer at the centre of that quarter's macro clock pins. The
+# macros then sit three buffers below the port, well ahead of the registers,
+# and pad_macros delays each one to its lead. Hung on the output of the
+# tree's root buffer instead, the four long wires made every register 100 ps
+# later, and with one root buffer for all four the macros were barely ahead.
+proc macro_trunk {macros clock cell} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $clock] getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "$clock drives [llength $loads] cells at its port, not one root buffer"
+  }
+  set root_place [[lindex $loads 0] getLocation]
+  set master [[ord::get_db] findMaster $cell]
+  set core [$block getCoreArea]
+  set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set groups [dict create]
+  foreach inst $macros {
+    set box [[$inst findITerm clk] getBBox]
+    set side [expr {[$box xMin] > $middle_x ? "east" : "west"}][expr {[$box yMin] > $middle_y ? "north" : "south"}]
+    dict lappend groups $side $inst
+  }
+  dict for {side members} $groups {
+    set root [odb::dbInst_create $block $master ${clock}_macro_root_$side]
+    $root setLocation {*}$root_place
+    $root setPlacementStatus PLACED
+    set trunk [odb::dbNet_create $block ${clock}_macro_root_${side}_net]
+    $trunk setSigType CLOCK
+    [input_pin $root] connect $port_net
+    [$root findITerm Y] connect $trunk
+    set xs [lmap inst $members { [[$inst findITerm clk] getBBox] xMin }]
+    set ys [lmap inst $members { [[$inst findITerm clk] getBBox] yMin }]
+    set name ${clock}_macro_trunk_$side
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [input_pin $buffer] connect $trunk
+    [$buffer findITerm Y] connect $net
+    foreach inst $members {
+      [$inst findITerm clk] connect $net
+    }
+    puts "macro trunk $side: [llength $members] macros"
+  }
+}
+
+# Pads each macro's clock pin, behind a driver of its own, to lead ps ahead
+# of the mean register at both corners.
 proc pad_macros {macros clock lead tolerance rounds} {
   set target_slow [expr {[register_mean $clock slow] - $lead}]
   set target_fast [expr {[register_mean $clock fast] - $lead}]
@@ -331,15 +400,91 @@ proc pad_macros {macros clock lead tolerance rounds} {
     set driver [insert_pad_cell $pin BUFx8_ASAP7_75t_L "[string map {. _ [ _ ] _ \\ {}} [$inst getName]]_clock_driver"]
     lappend items [list [iterm_name [input_pin $driver]] $pin $clock 0.0 0.0 $target_slow $target_fast]
   }
-  return [pad_clock_pins $items macro_delay $tolerance $rounds]
+  return [pad_clock_pins $items macro_delay $tolerance $rounds *]
 }
 
-# Registers left on a trunk net
+# Splits a list of {item x y} into groups of at most size items whose box
+# spans at most span (in database units), halving the longer side at the
+# median.
+proc split_by_place {points size span} {
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $size && max($width, $height) <= $span || [llength $points] < 2} {
+    return [list $points]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_by_place [lrange $sorted $half end] $size $span]]
+}
+
+# Clock gates by their registers
+# Every clock gate on one of the root nets is given the master cell and
+# copies with the same enables, so that each gate drives one group of at
+# most size sinks within span um, and is placed at the centre of its group.
+# Returns the number of copies.
+proc split_clock_gates {roots master size span} {
+  set block [ord::get_db_block]
+  set gate_master [[ord::get_db] findMaster $master]
+  set span [expr {round($span * [$block getDbUnitsPerMicron])}]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set root [[$inst findITerm CLK] getNet]
+    if {$root eq "NULL" || [$root getName] ni $roots} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    set points {}
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [$iterm getBBox]
+      lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {![llength $points]} continue
+    $inst swapMaster $gate_master
+    set base [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
+    set index 0
+    foreach group [split_by_place $points $size $span] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / double([llength $group]))}]
+      if {$index == 0} {
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $block $gate_master "${base}_$index"]
+        set net [odb::dbNet_create $block "${base}_${index}_clock"]
+        $net setSigType CLOCK
+        foreach pin {CLK ENA SE} {
+          set source [[$inst findITerm $pin] getNet]
+          if {$source ne "NULL"} {
+            [$gate findITerm $pin] connect $source
+          }
+        }
+        [$gate findITerm GCLK] connect $net
+        foreach point $group {
+          set iterm [lindex $point 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr added
+      }
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      incr index
+    }
+  }
+  return $added
+}
+
+# Registers beside other clock loads
 # Sink clustering can leave a few registers on a net of the tree that also
 # drives leaf buffers. Such a net is long and heavily loaded, and on the first
 # routed database three registers on one had 87.9 ps of clock slew at the
-# typical corner (the limit is 60 ps). Each such group of registers gets a
-# leaf buffer of its own at its centre, as every other register has.
+# typical corner (the limit is 60 ps). Each such group of registers, and the
+# clock gates beside them, gets a leaf buffer of its own at its centre, as
+# every other register has. Ungated registers on a leaf net with clock gates
+# get one too: it stands for the gates' delay, and a pad in front of it
+# delays those registers alone.
 proc buffer_trunk_registers {cell} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -349,6 +494,7 @@ proc buffer_trunk_registers {cell} {
     set driver [net_driver $net]
     if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} continue
     set buffers 0
+    set gates {}
     set registers {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
@@ -356,13 +502,20 @@ proc buffer_trunk_registers {cell} {
       set name [[$load getMaster] getName]
       if {[string match clkbuf_* [$load getName]]} {
         incr buffers
-      } elseif {[[$load getMaster] isBlock] || [string match ICG* $name]} {
+      } elseif {[[$load getMaster] isBlock]} {
         continue
+      } elseif {[string match ICG* $name]} {
+        lappend gates $iterm
       } elseif {[[$load getMaster] isSequential]} {
         lappend registers $iterm
       }
     }
-    if {!$buffers || ![llength $registers]} continue
+    if {$buffers} {
+      set registers [concat $registers $gates]
+    } elseif {![llength $gates]} {
+      continue
+    }
+    if {![llength $registers]} continue
     set x 0
     set y 0
     foreach iterm $registers {
@@ -383,8 +536,8 @@ proc buffer_trunk_registers {cell} {
       $iterm disconnect
       $iterm connect $leaf
     }
-    puts "leaf buffer $name for $count registers on [$net getName] ($buffers buffers)"
     incr inserted
   }
+  puts "leaf buffers for registers beside other clock loads: $inserted"
   return $inserted
 }

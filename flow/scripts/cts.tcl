@@ -24,22 +24,38 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
+# The macros come off the clock while the trees are built, and get a trunk of
+# their own afterwards: with them on it, the tree builder gave them no lead.
+foreach inst $macros {
+  [$inst findITerm clk] disconnect
+}
+
+# clock gates by their registers
+# Each clock gate is split into copies that drive at most 16 registers within
+# 20 um, each placed at the centre of its registers. The gates then sit at the
+# leaves of one tree with the ungated registers, in place of a tree of their
+# own below a gate at the root, and their enables gain most of the insertion
+# delay for setup.
+set gate_master ICGx2_ASAP7_75t_L
+puts "clock gates: [split_clock_gates {core_clk fab_clk} $gate_master 16 20.0] copies added"
+detailed_placement
+estimate_parasitics -placement
+elapsed "clock gates"
+
 # trees
-# Dummy loads balance nothing here, so they are left out. The macros and
-# clock gates share a tree, clustered in pairs within 30 um, so that each
-# macro gets a leaf buffer of its own close by.
+# Only the root nets get a tree: every gate drives its few registers itself.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -macro_clustering_size 2 -macro_clustering_max_diameter 30
+# Leaves take up to 12 sinks within 40 um: sized by the buffer's capacitance
+# limit, they held three sinks on average, a level more than needed.
+clock_tree_synthesis -clk_nets {core_clk fab_clk} -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 40 \
+  -repair_clock_nets -dont_use_dummy_load -no_insertion_delay
 elapsed "tree"
 
-# gated branches
-# The tree builder puts the clock gates and the macros on a tree of their
-# own and evens out the branches below the gates in whole root-buffer
-# delays, estimated unloaded. That left branch means 100 ps apart at the
-# slow corner. Its delay buffers come out, and every branch is padded to the
-# latest one at both corners.
+# branches
+# Delay buffers of the tree builder come out. Registers that share a net with
+# clock buffers or gates get a leaf buffer, and then only the branches that
+# arrive early are padded, up to the median register, at both corners.
 set delay_buffers {}
 foreach inst [$block getInsts] {
   if {[string match delaybuf_* [$inst getName]]} {
@@ -49,18 +65,21 @@ foreach inst [$block getInsts] {
 if {[llength $delay_buffers]} {
   remove_buffers {*}$delay_buffers
 }
-# registers on trunk nets, before the branches are evened out
 buffer_trunk_registers BUFx4_ASAP7_75t_L
-foreach clock {core_clk fab_clk} {
-  balance_branches $clock 3.0 4
-}
+# fab_clk keeps its target at the latest branch: its paths have hundreds of
+# picoseconds to spare, and there the skew counts for hold.
+balance_branches core_clk median 8.0 4
+balance_branches fab_clk latest 5.0 4
 elapsed "branches"
 
 # macro clocks
 # The fakeram inputs need about 50 ps of hold at every corner, so each macro
 # is clocked 50 ps ahead of the mean register at the slow and fast corners.
-# The gates' tree reaches them about 170 ps ahead, and delay cells at each
-# clock pin make up the difference.
+# A trunk of their own reaches them well ahead of the registers, and a driver
+# and delay cells at each clock pin make up the difference.
+macro_trunk $macros core_clk BUFx12_ASAP7_75t_L
+detailed_placement
+estimate_parasitics -placement
 set macro_lead 50.0
 pad_macros $macros core_clk $macro_lead 3.0 4
 detailed_placement
