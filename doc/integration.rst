@@ -20,8 +20,9 @@ View                   Contents
 GDS                    The routed layout, with the SRAM macros and standard cells
                        merged in.
 LEF abstract           Outline, pins with layer and position, and obstructions.
-                       The pins of each interface lie on its edge in bit order
-                       (the pin order), and the supply pins are the M9 straps.
+                       The pins of each interface lie on its edge, placed for
+                       wire length and not in bit order, and the supply pins
+                       are the M9 straps.
 Liberty model          Timing arcs of the ports for the SS, TT and FF corners, one
                        file per corner. Paths inside the block are not in it.
 Routed netlist         Verilog of the final design, with scan flops and collars.
@@ -31,6 +32,8 @@ SPEF                   Parasitics of the routed design, one file per corner.
 SDC                    One file per mode (func, shift, mbist), with the block's
                        clocks, port budgets, case analysis and the written
                        reasons for its crossings.
+Pin order              Each edge in order, with every pin's name, layer,
+                       position and interface, from the final database.
 Test port description  Scan chains with their length, ``scan_in`` and
                        ``scan_out`` bit, clock domain and shift clock, the scan
                        and test controls, and the MBIST pins and sequence.
