@@ -373,9 +373,28 @@ proc macro_trunk {macros clock cell} {
     [$root findITerm Y] connect $trunk
     set xs [lmap inst $members { [[$inst findITerm clk] getBBox] xMin }]
     set ys [lmap inst $members { [[$inst findITerm clk] getBBox] yMin }]
+    set x [expr {int([mean $xs])}]
+    set y [expr {int([mean $ys])}]
+    # Repeaters every 90 um or less along the way: a bare wire keeps most of
+    # its delay at FF while the registers' buffers speed up, and the far
+    # quarter's macros then led by only 2 to 14 ps at FF against 49 to 60 at SS.
+    lassign $root_place root_x root_y
+    set length [expr {(abs($x - $root_x) + abs($y - $root_y)) / double([$block getDbUnitsPerMicron])}]
+    set repeaters [expr {int($length / 90.0)}]
+    for {set index 1} {$index <= $repeaters} {incr index} {
+      set fraction [expr {double($index) / ($repeaters + 1)}]
+      set repeater [odb::dbInst_create $block $master ${clock}_macro_repeater_${side}_$index]
+      $repeater setLocation [expr {int($root_x + $fraction * ($x - $root_x))}] [expr {int($root_y + $fraction * ($y - $root_y))}]
+      $repeater setPlacementStatus PLACED
+      set next [odb::dbNet_create $block ${clock}_macro_repeater_${side}_${index}_net]
+      $next setSigType CLOCK
+      [input_pin $repeater] connect $trunk
+      [$repeater findITerm Y] connect $next
+      set trunk $next
+    }
     set name ${clock}_macro_trunk_$side
     set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
@@ -384,7 +403,7 @@ proc macro_trunk {macros clock cell} {
     foreach inst $members {
       [$inst findITerm clk] connect $net
     }
-    puts "macro trunk $side: [llength $members] macros"
+    puts [format "macro trunk %s: %d macros, %.0f um, %d repeaters" $side [llength $members] $length $repeaters]
   }
 }
 
