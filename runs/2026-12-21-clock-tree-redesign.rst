@@ -54,6 +54,7 @@ Attempts
 9   5, macros left on the builder's tree        64.1 / 34.8   407.1 / 245   -27.2 to 22.0       -25.4 to 4.3
 11  5, macro trunk from one root buffer         57.2 / 42.1   371.9 / 228   7.2 to 78.7         -26.3 to 39.1
 12  5, macro trunk from four root buffers       57.2 / 42.1   380.1 / 235   30.8 to 79.8        1.7 to 57.1
+13  12, repeaters every 90 um on the trunk      57.2 / 42.1   380.1 / 235   47.8 to 70.6        26.3 to 46.2
 ==  ==========================================  ============  ============  ==================  ==================
 
 Attempts 6 to 8 (re-tapping each macro by its measured lead, a second tree
@@ -62,25 +63,30 @@ not converge or stopped with an error and gave no report. Attempt 10 hung the
 trunk on the output of the tree's root buffer, and the four long wires made
 the mean register about 100 ps later, so it was stopped.
 
-The macro lead decides the hold repair at this stage. With the macros late
-(attempts 5 and 11) the resizer inserted 3,134 and 3,518 hold buffers, nearly
-all on macro inputs. With the trunk of attempt 12 it inserted 15, and the
-stage ended at setup -0.3 ps and hold +15.9 ps at SS and +6.3 ps at FF::
+At this stage the resizer's hold repair added about 3,400 buffers in every
+attempt from 5 on (54,421 to 57,830 cells in attempt 13), nearly all on scan
+inputs, where neighbours on a chain now sit on different leaves. The old tree
+kept chain neighbours under one gate more often, and its repair here stopped
+after 47 buffers with hold still at -44.0 ps. The stage's log counts only the
+last pass (15 buffers), so the cell count is the figure to read. Attempt 13
+ended at setup -1.2 ps and hold +15.9 ps at SS and +6.3 ps at FF::
 
   core_clk slow registers  9534  insertion min  353.3 mean  380.1 max  410.5  skew  57.2 ps
   fab_clk  slow registers   541  insertion min  172.6 mean  184.3 max  196.7  skew  24.1 ps
-  after repair slow setup: worst -0.3 ps, total -0.6 ps
+  after repair slow setup: worst -1.2 ps, total -1.8 ps
   after repair slow hold: worst 15.9 ps, total 0.0 ps
   after repair fast hold: worst 6.3 ps, total 0.0 ps
 
-Attempt 12 is in the flow (commit 704079b). The register tree meets both
-aims. The macro leads do not: at SS they run from 30.8 to 79.8 ps, most of them
-between 48 and 64, and at FF from 1.7 to 57.1 ps, with six macros under 15 ps.
-The trunk's long wires keep most of their delay at FF while the registers'
-buffers speed up, so a chain of delay cells cannot meet the lead at both
-corners. Repeaters on the trunk would bring its make-up closer to the register
-tree's, and that is the next step. The sign-off check that covers the macro
-lead is hold at FF in every mode.
+Attempt 13 is in the flow (commit 398bc82). The register tree meets both
+aims. The macro leads meet the 35 to 65 ps window at neither corner in full:
+at SS they run from 47.8 to 70.6 ps (three macros over 65), and at FF from
+26.3 to 46.2 ps (eight under 35). With a bare trunk (attempt 12) the far
+quarter's macros led by only 2 to 14 ps at FF, because a long wire keeps its
+delay at FF while the registers' buffers speed up. The repeaters took most of
+that wire delay out, but the delay cells that set each lead still scale
+differently from the register tree between the corners, so one chain cannot
+hit 50 ps at both. The sign-off check that covers the macro lead is hold at
+FF in every mode.
 
 Not measured here: the clock-pin slew at TT and the port-register window that
 sign-off checks, and the equivalence, scan and Vt checks with the split gates.
