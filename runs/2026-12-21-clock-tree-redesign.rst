@@ -65,9 +65,10 @@ the mean register about 100 ps later, so it was stopped.
 
 At this stage the resizer's hold repair added about 3,400 buffers in every
 attempt from 5 on (54,421 to 57,830 cells in attempt 13), nearly all on scan
-inputs, where neighbours on a chain now sit on different leaves. The old tree
-kept chain neighbours under one gate more often, and its repair here stopped
-after 47 buffers with hold still at -44.0 ps. The stage's log counts only the
+inputs. We expect, but have not traced, that chain neighbours now sit on
+different leaves more often than under the old tree's large gated branches.
+The old tree's repair here stopped after 47 buffers with hold still at
+-44.0 ps, and later stages met hold on it with few cells. The stage's log counts only the
 last pass (15 buffers), so the cell count is the figure to read. Attempt 13
 ended at setup -1.2 ps and hold +15.9 ps at SS and +6.3 ps at FF::
 
