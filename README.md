@@ -7,7 +7,7 @@ credits, ACK coalescing and retry state, and sends ACK, NAK, SEND and
 retransmit requests to the packet builder and completions to the host. It
 issues one event per cycle at 900 MHz, back-to-back events on one queue pair
 included. The block is built flat in ASAP7 from SystemVerilog with our own
-Yosys and OpenROAD scripts, one per stage, driven by make: 49,592 cells after
+Yosys and OpenROAD scripts, one per stage, driven by make: 49,518 cells after
 synthesis and 20 SRAM macros.
 
 ![routed layout](runs/2026-12-21-third-routing-routed.png)
@@ -19,7 +19,7 @@ runs/layout_place.png shows the placed design coloured by unit.
 
 ## Targets and results
 
-The design is **signed off**: `signoff run --record` on the routed, filled and ECO'd database of the third routing (flow, checks and pending list of commit 675c6a0; frozen RTL of f94725d; later commits change only documents and run records) ended in SIGNOFF PASS, 28 checks passed and 6 not applicable (frozen, antenna, rebuilt, levels, faults, record), in all three modes (run record "Third routing", runs/signoff.csv). Figures come from that run unless the table says otherwise. Timing, power and IR drop rest on the typical-only SRAM view (a 10% derate on its delays and the macros' stated power), so all of them are estimates. One item stays pending: the locked cell limit (size_limit, below).
+The table gives the last sign-off, the third routing: `signoff run --record` on its routed, filled and ECO'd database (flow, checks and pending list of commit 675c6a0, frozen RTL of f94725d) ended in SIGNOFF PASS, 28 checks passed and 6 not applicable (frozen, antenna, rebuilt, levels, faults, record), in all three modes (run record "Third routing", runs/signoff.csv). The design has changed since (Status, below), and the current commit is not signed off. Timing, power and IR drop rest on the typical-only SRAM view (a 10% derate on its delays and the macros' stated power), so all of them are estimates. At that run one item was pending, the locked cell limit, which the specification now explains and the pending list no longer holds.
 
 | Target (requirements, item 4 and exit criteria) | Limit | Measured | Where |
 |---|---|---|---|
@@ -52,79 +52,66 @@ The design is **signed off**: `signoff run --record` on the routed, filled and E
 
 ## Status
 
-Closed:
-- Specification, interface, design review table and protocol models (Rumur,
-  `make model`), with the six cases of the second review fixed in the design.
-- The full RTL at `WB_DEPTH` 6 and its self-checking bench: all twelve runs
-  pass on RTL and on the routed netlist.
-- The flow from synthesis to a routed, filled database, the ECO stage, the
-  final database, DEF, netlist and GDS, and the hand-off views, with scan
-  stitching, both clock trees, a hold stage in the shift constraints, delay
-  cells at hold endpoints, the macro pin check after detailed routing and
-  fill. On the third routing every sign-off check passes (SIGNOFF PASS, 28 passed): core_clk skew 186.9 ps and mean latency 545.7 ps at SS, 877,534 um of wire, LVS and DRC clean. Our own scan shift, four-state reset, read path,
-  Vt and view read-back checks pass on it.
-- The ECO stage: threshold swaps on the routed database, for slew, setup and
-  hold, that keep every cell in place and every route. On the third routing
-  it took setup at SS from -11.4 to +10.2 ps and the worst hold from -24.4 to
-  +4.9 ps (its own timing, which reads as sign-off does).
+The figures above are from the third routing, which signed off on the
+frozen RTL of f94725d. Work since then answers what a block owner would be
+asked before hand-off, and changes the design, so **the current commit is not
+signed off**. Its first full routing is the validation run of commit 398bc82
+(run record "Validation run"). The next step is one uninterrupted `make
+signoff` from a clean checkout, which builds, reads back and signs off the
+hand-off views as well.
 
-RTL freeze is declared at commit f94725d, after the port register change that
-the first routing called for. The frozen outline is a die of 315.360 x
-197.100 um (62,157 um2) with a core of 311.040 x 192.780 um (59,962 um2) inside
-a 2.16 um margin, which gives a starting utilization of 53.2% for the 31,912
-um2 of cells and macros that the frozen RTL synthesizes to. From here on, an RTL change
-needs a reason from a report, a review or a failing test, and CI runs coverage.
+Closed since the third routing (each commit gives its reason):
+- **RTL changes under freeze.** MBIST writes bank 7 alone in a ninth cycle per
+  row, so no read is compared from a macro in a cycle that writes it; the
+  test takes 11,529 cycles of 12,000. The output queues' FIFO entry gates
+  enable on `push` alone, which takes `pb_ready` and `cq_ready` off every clock
+  gate enable in the same cycle (the worst setup paths of the third routing).
+  Synthesis now gives 49,518 cells (3.2% over the 48,000 estimate).
+- **Clock tree.** Clock gates are split into copies placed by their registers,
+  the tree pads only early branches to the median register, and the macros
+  have a repeated trunk of their own from the clock port. At the CTS stage of
+  the validation run core_clk skew is 69.5 ps and mean insertion 376.0 ps at SS
+  (188.5 and 602.6 before). Run record "Clock tree redesign" has all
+  attempts.
+- **Bank 4 lo pins.** The router left out the piece of a straight M4 run to a
+  lo macro pin where the net also reached the facing hi macro's pin on the same
+  track. Each hi macro now sits one M4 track off its lo twin. The pin check
+  after detailed routing and after the ECO now stops the flow on any pin that
+  its net's routes miss, and draws no wire.
+- **Output port buffers** keep the port's net and move the driver to a new
+  one, and the final stage no longer renames nets.
+- **Hold margin.** The ECO works hold to 9 ps so that sign-off keeps 6 ps at
+  every corner for the top's flat timing.
+- **Pending list** emptied: the locked 96,000 cells are twice the estimate by
+  design, as the specification now says.
+- **Hand-off views.** A pin order file and a test port description are built
+  from the final database, and `make check-views` reads them back against the
+  LEF, netlist and scan report (24 items, four failing cases). `make signoff`
+  builds and reads back the views before the own checks and sign-off.
+- **Verification.** The bench's SRAM models give unknown read data after a
+  write cycle, in plain Verilog. The hazards run drops a timeout 1 to 5 cycles
+  behind a SETUP, and replaces one write-buffer entry while another of its bank
+  drains. The timeout run checks 16,380 retry exhaustions through COUNTER 9.
+  Both pipeline-model layouts pass, the one-bank layout reaching the
+  replace-with-drain case. Mutants are at 96.7% and 95%, coverage at 99.6% of
+  lines and 99.2% of branches (`make ci` of commit 704079b).
 
 Open:
-- size_limit, the one row of signoff/pending: the locked limit plans 96,000
-  cells where the requirements plan about 48,000. The design has 49,592 cells
-  after synthesis, 3.3% over 48,000, and sign-off's size check passes against
-  the locked ceiling. `WB_DEPTH` stays at 6, the value nearest 48,000 at the
-  first synthesis.
-- Margins are thin: setup +10.5 ps at SS and hold +3.5 ps at FF, and every
-  figure rests on the typical-only SRAM view. The tightest setup paths run
-  from pb_ready (555 ps of budget) over long wires to the pb_queue gate
-  enables and pb_data port registers, and the ECO met them with SLVT cells
-  and five faster clock gates.
-- Delay cells in the ECO stage are off (`ECO_DELAY_CELLS=1` turns them on):
-  the detailed route after them works through the whole design, about as
-  long as a full route. On this database none were needed.
-- Output buffers from placement move the port onto a new net and leave the
-  old one with the port's name; the final stage renames it
-  (ahb_hreadyout_driven). The buffer should take the driver onto a new net
-  instead, which reruns the flow from placement.
-- Clock tree: core_clk skew 188.5 ps at SS in the flow's own report; the
-  branch of timer macro 0's read gate sets the padding target 60 ps after the
-  next branch, so the mean insertion delay is 602 ps; most branches end 20 to
-  30 ps early at SS and as much late at FF; the macros lead the mean register
-  by 39.9 to 77.7 ps at SS instead of about 50 (R9).
-- The router drops the M4 stub of five address pins on bank 4's lo macro on
-  every routing so far; the flow's pin check joins them, but the cause has
-  not been traced.
-- The stages before the ECO read the SDC before any parasitics, so the port
-  budgets' reference register is picked on unloaded wires. In the ECO that
-  made its timing 10 ps optimistic against sign-off, and it now reads the SDC
-  last. A trial that read the SDC again at global route did worse there.
+- The clean `make signoff` and release 1.0 (hand-off views committed and held
+  by `[[rebuilt]]`, the integration notes brought to that database, `signoff
+  run --release`).
+- Macro clock leads: 44.7 to 66.8 ps at SS and 23.1 to 47.4 ps at FF at the
+  validation run's CTS stage, against the 35 to 65 ps aimed for. Delay cells
+  set each lead and scale differently between corners from the register tree.
+- The resizer adds about 3,400 hold buffers at the CTS stage, nearly all on
+  scan inputs, with the new tree (57,653 cells after it).
+- Weaknesses W3 (a timeout behind a receive or doorbell event at distance 5
+  is not run), W6 (two surviving mutants, argued equivalent) and W7 and W8
+  (found by reading, no run) in the design review.
 
-Known weaknesses are listed in the design review and in the run records.
-The write-buffer replace lets another entry of the bank drain in the same cycle,
-which the pipeline model does not allow. Bank 7's BIST write relies on the
-macro returning the old word in a read-write cycle. No run drops a timeout
-event at distance 5 behind a normal one (receive and doorbell events are
-dropped at distances 1 to 5). Of the 30 mutants that sign-off draws over all
-modules, 4 survive: bit 14 of counter 9 (it needs 16,384 retry exhaustions,
-about 10 s more simulation, so no run reaches it) and three that we argue are
-equivalent (a bank 6 read that also writes the row it reads, timer macro 2's
-entry 1 clock gate on the inverted clock, and the BIST bank counter during the
-first write element). Of the 20 control mutants, one survives, BIST reads of
-the timer macros outside their read elements, also argued equivalent.
-These arguments are
-reasoned from the design's invariants and are not proved by a tool. The
-fakeram_256x128 bench model declares a `string`, so plain Yosys
-`read_verilog` cannot read it (Icarus, Verilator and sign-off's gate
-simulation can). The mbist run's bit upset finds bank 7 by its instance
-name; in the gate simulation of the globally routed netlist it raised
-`mbist_fail` at cycle 10,503 from all four starts.
+RTL freeze stands at commit f94725d with the two changes above. From here on,
+an RTL change needs a reason from a report, a review or a failing test, and CI
+runs coverage.
 
 ## Layout of the repository
 
@@ -149,7 +136,7 @@ signed off. `make model` also needs Debian's `rumur`.
 
 ## Commands
 
-The test command, which CI runs (in clean clones: 10.9 minutes for commit 675c6a0 alone, 13.5 minutes for commit 6fb7e09 at low priority beside detailed routing):
+The test command, which CI runs (in a clean clone of commit 704079b: 11.8 minutes beside a clock-tree run):
 
     make ci
 
@@ -159,9 +146,9 @@ The test command, which CI runs (in clean clones: 10.9 minutes for commit 675c6a
 | `make place report image` | synthesis to the placed database under build/flow, timing per mode, the picture |
 | `make congestion` | a global-route probe of the placed design with congestion maps |
 | `make model` | both protocol models and the variants that must fail |
-| `make signoff` | the whole flow to GDS (through the threshold-swap ECO stage; `ECO=0` skips it), the own checks on the final netlist and the full `signoff run` |
-| `make check-views` | reads the hand-off views back and compares their ports (`check-views-bad` shows it failing on a LEF without pb_valid) |
-| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off |
+| `make signoff` | the whole flow to GDS (through the threshold-swap ECO stage; `ECO=0` skips it), the hand-off views and their read-back, the own checks on the final netlist and the full `signoff run --record` |
+| `make check-views` | reads the hand-off views back: ports of LEF, netlist and Liberty, the pin order against the LEF, the test port description against the netlist and scan report (`check-views-bad` shows it failing on four bad inputs) |
+| `make views` | GDS, LEF, pin order, Liberty, netlist, SPEF, SDC and test port description for hand-off |
 | `make routed-image` | a picture of the routed GDS, wires on M3 to M7 |
 
 `build/` is meant to be a link to a folder under /var/cache, made by hand.
