@@ -74,8 +74,8 @@ What this run says so far
 
 * The clock tree keeps its shape after placement changes, and hold after
   global route is positive for the first time, with one delay cell.
-* The price is about 6,600 hold buffers on scan paths between the CTS stage
-  and global route, 12% more cells than the third routing's database. The
+* The price is about 6,600 hold buffers, nearly all on scan paths, between
+  the CTS stage and global route, 13% of the 49,518 synthesized cells. The
   chains are stitched by placement before the tree exists, so neighbours on a
   chain can sit on different leaves. Stitching the chains again after the
   tree, ordered by leaf, is the fix to try next.
