@@ -25,6 +25,8 @@ Date        Run                              Stage       WNS ps   TNS ps      Ho
 2026-12-21  second routing (sign-off)       routed      -43.2    -624.2      -14.8    0         0       n/a
 2026-12-21  third routing, global route      global rt.  -21.9    -90.6       -22.0    0         18,759  n/a
 2026-12-21  third routing, ECO (sign-off)    routed      +10.5    0           +3.5     0         0       34,931
+2026-12-21  clock tree attempt 13            clock tree  -1.2     -1.8        +6.3     n/a       n/a     n/a
+2026-12-22  validation run, global route     global rt.  -17.3    -35.8       +9.7     0         n/a     n/a
 ==========  ===============================  ==========  =======  ==========  =======  ========  ======  ========
 
 Hold is not meaningful before the clock tree and is left out there. The DRC
@@ -50,6 +52,8 @@ Records:
 * "Second routing: fixed grid and timer gap, port buffers, shift hold, ECO".
 * "Third routing: fab_clk scan budget, output buffers, endpoint delay cells,
   swap ECO".
+* "Clock tree redesign" (attempt 13 on the third routing's placement).
+* "Validation run" (commit 398bc82).
 
 signoff.csv holds the main figures of the last full sign-off run. It is
 written by ``signoff run signoff/tpe.toml --record`` and compared by the
