@@ -69,6 +69,30 @@ pb_queue gate enables no longer appear among them. The resizer's hold repair
 at its 15 ps margin added 3,278 more buffers, again nearly all at scan
 inputs, and took most of the stage's 46 minutes.
 
+Checks on the globally routed netlist
+-------------------------------------
+
+The netlist does not change after global route but for the ECO's threshold
+swaps, so the globally routed database was filled in a scratch folder and
+written as a final database and netlist, on 2 threads beside detailed
+routing. ``signoff run --only
+gatesim,equiv,rtl,structure,crossings,placement,macros,grid`` passed all eight
+checks (SIGNOFF PARTIAL, as ``--only`` gives). Gate simulation took 27
+minutes on 2 threads and passed every run on the synthesized and the routed
+netlist from all four starts, the mbist run among them with the SRAM models
+that give unknown read data after a write. Equivalence passed with the split
+clock gates (compared with scan_en at 0; 241 of 33,807 compare points rest on
+20,000 random cycles). The project's own checks on the same netlist:
+
+==================  ==============================================================
+Check               Result
+==================  ==============================================================
+scan shift          PASS, 16 chains, up to 636 flops, 10,068 scan flops
+four-state reset    PASS, 8 control outputs known after release
+read path           PASS, no test logic behind the 20 macros, at most 6 levels
+Vt mix              PASS, SLVT 4.7%, LVT 30.9%, RVT 64.4% of 60,934 cells
+==================  ==============================================================
+
 What this run says so far
 -------------------------
 
