@@ -25,7 +25,13 @@ place, stitch       2 min
 clock tree          12 min   see below; 57,653 cells after hold repair
 shift hold          2 min    shift hold +22.5 ps at SS, +10.0 ps at FF
 global route        46 min   overflow 0 before and after repair
-detailed route      --       started at 00:09
+detailed route      53 min   0 violations after 7 passes, 13 threads, 32.8 GB
+pin check           1 min    0 of 216,420 pins missed
+fill, extract       2 min
+ECO                 3 min    33 threshold swaps, no delay cell
+pin check, final    6 min
+views, read-back    8 min    24 of 24 items (make views check-views)
+sign-off            26 min   SIGNOFF FAIL, 26 passed, 3 failed (below)
 ==================  =======  ===================================================
 
 Clock tree
@@ -93,15 +99,85 @@ read path           PASS, no test logic behind the 20 macros, at most 6 levels
 Vt mix              PASS, SLVT 4.7%, LVT 30.9%, RVT 64.4% of 60,934 cells
 ==================  ==============================================================
 
-What this run says so far
--------------------------
+Detailed route and ECO
+----------------------
 
-* The clock tree keeps its shape after placement changes, and hold after
-  global route is positive for the first time, with one delay cell.
-* The price is about 6,600 hold buffers, nearly all on scan paths, between
-  the CTS stage and global route, 13% of the 49,518 synthesized cells. The
-  chains are stitched by placement before the tree exists, so neighbours on a
-  chain can sit on different leaves. Stitching the chains again after the
-  tree, ordered by leaf, is the fix to try next.
-* Setup at global route ends on the macro address pins of bank 7, which the
-  ECO has met on earlier routings with threshold swaps.
+runs/2026-12-22-validation-run-routed.png is the final GDS, wires on M3 to M7
+(``make routed-image``).
+
+Detailed routing needed 53 minutes on 13 threads, against 2 h 2 min on the
+third routing::
+
+  pass           0       1     2    3   4   5   6
+  violations     16,868  1,572 780  23  5   5   0
+
+The pin check, now a stop after detailed route, found no pin that its net's
+routes miss, so the hi macros' one-track offset removed the bank 4 lo opens.
+The ECO read the filled database's extraction and made 3 setup, 20 hold and
+10 slew swaps::
+
+  before the ECO slow setup: worst -3.8 ps, total -3.8 ps
+  before the ECO fast hold:  worst -1.4 ps, total -1.4 ps
+  after the ECO  slow setup: worst +12.0 ps, total 0.0 ps
+  after the ECO  slow hold:  worst +16.5 ps, total 0.0 ps
+  after the ECO  fast hold:  worst +6.5 ps, total 0.0 ps
+
+Its hold pass stopped at 6.5 ps of its 9 ps target, and it found 405 pins
+over the slew limit, of which its driver swaps mended 13.
+
+Sign-off
+--------
+
+``signoff run`` on the final database (all three modes, -j 14, no
+``--record``) ended in SIGNOFF FAIL with 26 checks passed: lock, size,
+structure, bench, equiv, design, crossings, coverage, grid, lvs, gatesim,
+placement, mutants, macros, parasitics, corners, slack, rtl, power, drc, ir,
+exceptions, constrained, sdc, routing and goals.
+
+==========================  ====================  ====================
+Figure                      Third routing         This run
+==========================  ====================  ====================
+setup at SS                 +10.5 ps              +12.0 ps
+hold at FF / TT / SS        +3.5 / +7.5 / +5.2    +6.5 / +14.1 / +15.4
+shift setup at SS           +707 ps               +699 ps
+core_clk skew               186.9 ps              54.5 ps
+core_clk latency            545.7 ps              332.0 ps
+port register skew          48.6 of 55.6 ps       20.7 of 55.6 ps
+wire                        877,534 um            867,580 um
+power at TT (estimate)      156.8 mW              156.9 mW
+IR drop, VDD (estimate)     1.31%                 1.31%
+MBIST                       10,505 cycles         11,529 cycles
+==========================  ====================  ====================
+
+Three checks failed:
+
+* **clocks**: 811 of 10,076 register clock pins have more than 60 ps of slew
+  at TT, the worst 73.8 ps (u_write_buffer.entry_data[1109]). The split
+  gates are ICGx2 cells that each drive up to 16 registers, which is too much
+  for that size.
+* **electrical**: 390 pins over 320 ps of slew at SS, the worst 860.5 ps,
+  all on the scan_en branches that feed the gate copies' test enables and the
+  scan flops beside them (net18246: 110 loads, 0.11 pF, driven by a BUFx16f).
+  Global route's repair saw none of them over the limit on its estimate, and
+  the ECO's driver swaps cannot mend a wire.
+* **record**: the MBIST cycles, cell area and timed endpoints differ from
+  runs/signoff.csv, which holds the third routing. The RTL change moved the
+  first, and the other two follow the changed netlist. A run with
+  ``--record`` rewrites the file.
+
+What this run says
+------------------
+
+* The changes work together: routing is clean in less than half the time,
+  every pin is reached without a patch, setup and hold meet at every corner
+  in every mode with at least 6.5 ps of hold, and the views read back.
+* The new tree is short and tight (332 ps, 54.5 ps in sign-off's own
+  figures), but its gate copies are too weak for their registers, and the
+  test-enable branches to them are too long. Both are the next fixes, and a
+  sign-off needs them: a larger gate or fewer registers per copy, and a
+  fanout limit on the scan_en branches at repair.
+* The hold repair adds about 6,600 buffers, nearly all on scan paths,
+  between the CTS stage and global route, 13% of the 49,518 synthesized
+  cells. The chains are stitched by placement before the tree exists, so
+  neighbours on a chain can sit on different leaves. Stitching the chains
+  again after the tree, ordered by leaf, is the fix to try.

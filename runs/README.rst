@@ -27,6 +27,7 @@ Date        Run                              Stage       WNS ps   TNS ps      Ho
 2026-12-21  third routing, ECO (sign-off)    routed      +10.5    0           +3.5     0         0       34,931
 2026-12-21  clock tree attempt 13            clock tree  -1.2     -1.8        +6.3     n/a       n/a     n/a
 2026-12-22  validation run, global route     global rt.  -17.3    -35.8       +9.7     0         n/a     n/a
+2026-12-22  validation run, ECO (sign-off)   routed      +12.0    0           +6.5     0         0       n/a
 ==========  ===============================  ==========  =======  ==========  =======  ========  ======  ========
 
 Hold is not meaningful before the clock tree and is left out there. The DRC
