@@ -55,10 +55,29 @@ The table gives the last sign-off, the third routing: `signoff run --record` on 
 The figures above are from the third routing, which signed off on the
 frozen RTL of f94725d. Work since then answers what a block owner would be
 asked before hand-off, and changes the design, so **the current commit is not
-signed off**. Its first full routing is the validation run of commit 398bc82
-(run record "Validation run"). The next step is one uninterrupted `make
-signoff` from a clean checkout, which builds, reads back and signs off the
-hand-off views as well.
+signed off**. The validation run of commit 398bc82 took it from synthesis to
+a routed, ECO'd database with its views (run record "Validation run"; its
+stages were started by hand, so it is not the clean run a sign-off needs).
+Its `signoff run` passed 26 checks and failed three: clocks and electrical
+(below) and record, which compares with the third routing's figures in
+runs/signoff.csv. Timing, power and IR drop rest on the typical-only SRAM view
+and are estimates.
+
+| Item | Third routing | Validation run |
+|---|---|---|
+| Setup at SS | +10.5 ps | +12.0 ps |
+| Hold at FF / TT / SS | +3.5 / +7.5 / +5.2 ps | +6.5 / +14.1 / +15.4 ps |
+| core_clk skew, latency (sign-off) | 186.9 ps, 545.7 ps | 54.5 ps, 332.0 ps |
+| Port register skew | 48.6 of 55.6 ps | 20.7 of 55.6 ps |
+| Detailed route | 0 violations, 2 h 2 min, 5 pins patched | 0 violations, 53 min, every pin reached |
+| LVS, DRC, IR drop, slack, gate simulation, equivalence | pass | pass |
+| Clock-pin slew at TT (clocks) | 55.3 ps, pass | 73.8 ps on 811 pins, **fail** |
+| Data slew (electrical) | 0 over, pass | 390 scan_en pins over, worst 860 ps, **fail** |
+| MBIST cycles | 10,505 | 11,529 |
+
+The two failures come from the new clock gate copies: each ICGx2 drives up
+to 16 registers, and the scan_en branches to the copies' test enables are
+long. Both are the next fixes, before the clean `make signoff`.
 
 Closed since the third routing (each commit gives its reason):
 - **RTL changes under freeze.** MBIST writes bank 7 alone in a ninth cycle per
@@ -72,12 +91,13 @@ Closed since the third routing (each commit gives its reason):
   have a repeated trunk of their own from the clock port. At the CTS stage of
   the validation run core_clk skew is 69.5 ps and mean insertion 376.0 ps at SS
   (188.5 and 602.6 before). Run record "Clock tree redesign" has all
-  attempts.
+  thirteen attempts.
 - **Bank 4 lo pins.** The router left out the piece of a straight M4 run to a
   lo macro pin where the net also reached the facing hi macro's pin on the same
   track. Each hi macro now sits one M4 track off its lo twin. The pin check
   after detailed routing and after the ECO now stops the flow on any pin that
-  its net's routes miss, and draws no wire.
+  its net's routes miss, and draws no wire. On the validation run it found
+  none of 216,420 pins missed.
 - **Output port buffers** keep the port's net and move the driver to a new
   one, and the final stage no longer renames nets.
 - **Hold margin.** The ECO works hold to 9 ps so that sign-off keeps 6 ps at
@@ -97,14 +117,18 @@ Closed since the third routing (each commit gives its reason):
   lines and 99.2% of branches (`make ci` of commit 704079b).
 
 Open:
+- Clock-pin slew of the gate copies (a larger gate or fewer registers per
+  copy) and the slew of the scan_en branches (a fanout limit at repair), both
+  failing sign-off on the validation run.
 - The clean `make signoff` and release 1.0 (hand-off views committed and held
   by `[[rebuilt]]`, the integration notes brought to that database, `signoff
-  run --release`).
+  run --release --record`).
 - Macro clock leads: 44.7 to 66.8 ps at SS and 23.1 to 47.4 ps at FF at the
   validation run's CTS stage, against the 35 to 65 ps aimed for. Delay cells
   set each lead and scale differently between corners from the register tree.
-- The resizer adds about 3,400 hold buffers at the CTS stage, nearly all on
-  scan inputs, with the new tree (57,653 cells after it).
+- The hold repair adds about 6,600 buffers between the CTS stage and global
+  route, nearly all on scan inputs (60,934 cells after global route).
+  Re-stitching the chains by clock leaf after the tree is the fix to try.
 - Weaknesses W3 (a timeout behind a receive or doorbell event at distance 5
   is not run), W6 (two surviving mutants, argued equivalent) and W7 and W8
   (found by reading, no run) in the design review.
