@@ -160,7 +160,7 @@ signed off. `make model` also needs Debian's `rumur`.
 
 ## Commands
 
-The test command, which CI runs (in a clean clone of commit 704079b: 11.8 minutes beside a clock-tree run):
+The test command, which CI runs (in a clean clone of commit a1f4dce: 11.2 minutes on an otherwise idle machine):
 
     make ci
 
