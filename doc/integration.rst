@@ -112,8 +112,10 @@ Interface          Clock     Outside, input and output    Inside the block
 The ready outputs ``rx_ready`` and ``db_ready`` come straight from registers.
 ``pb_ready`` and ``cq_ready`` go into the output queues and never into the
 stages. Within the queues they reach the port registers' clock gate enables
-in the same cycle, which is what their 523 and 578 ps inside are spent on. The test pins are timed only in the shift and
-mbist modes.
+in the same cycle, which is what their 523 and 578 ps inside are spent on.
+scan_in, scan_out, mbist_done and mbist_fail are timed in every mode.
+scan_en, test_mode and mbist_mode are constant in each mode and are not timed,
+so the top's test timing must cover their changes.
 
 
 Timing margins

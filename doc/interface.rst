@@ -178,8 +178,10 @@ named keeps its value.
 
 An RX, doorbell or timeout event on a QP whose state is not RTS is dropped and
 counted in ``dropped``, except a POST, which returns an ERROR completion with
-status QP_NOT_READY, psn = sq_psn and the doorbell's tag. An event with an
-unknown opcode is dropped and counted in ``dropped``.
+status QP_NOT_READY, psn = sq_psn and the doorbell's tag. Such a timeout also
+disarms the timer, ``gen += 1``, whatever its generation. An event with an
+unknown opcode is dropped and counted in ``dropped``, unless its context has a
+double-bit error.
 
 REQ and REQ_LAST (our responder). Let ``d = psn - epsn``.
 
@@ -210,13 +212,19 @@ POST, with ``n = npkts``. The first rule that applies decides.
 
 1. ``n == 0``: ERROR completion, status BAD_REQUEST, psn = sq_psn, tag.
 2. ``out + n > window``: ERROR completion, status WINDOW_FULL, psn = sq_psn, tag.
-3. ``credits == 0``: ERROR completion, status NO_CREDIT, psn = sq_psn, tag.
+3. ``credits == 0`` and ``out > 0``: ERROR completion, status NO_CREDIT,
+   psn = sq_psn, tag.
 4. Otherwise a SEND request goes out (psn = sq_psn, count = n, tag), then
-   ``sq_psn += n`` and ``credits -= 1``. If ``out`` was zero, the timer is
-   armed: ``gen += 1``, ``retry_cnt = 0``, ``progress = 0``.
+   ``sq_psn += n`` and ``credits -= 1`` unless ``credits`` is zero. If ``out``
+   was zero, the timer is armed: ``gen += 1``, ``retry_cnt = 0``,
+   ``progress = 0``.
 
-TIMEOUT, carrying the generation ``g`` that armed the timer. The first rule that
-applies decides.
+With nothing outstanding, a POST goes out even with no credits left, so that
+the remote's ACK brings its current count, and ``credits`` stays at zero
+until then.
+
+TIMEOUT, carrying the generation ``g`` that armed the timer, on a QP in RTS.
+The first rule that applies decides.
 
 1. ``g != gen``: dropped and counted in ``dropped`` (stale or repeated).
 2. ``out == 0``: the timer is disarmed, ``gen += 1``. Nothing goes out.
@@ -231,7 +239,9 @@ applies decides.
 Every arm, re-arm and disarm increments ``gen``, so a timeout that was queued
 before it is dropped by rule 1. An ACK never touches the timer: a timer that
 is left armed when everything is acknowledged expires once and is disarmed by
-rule 2.
+rule 2. A timer that is armed when the QP leaves RTS by a double-bit error
+expires once and is disarmed by the timeout that follows, so every processed
+timeout leaves its entry re-armed or disarmed.
 
 Timer
 -----
@@ -268,7 +278,8 @@ Opcode     Effect
 4 INJECT   Arms error injection: the next write of the QP's context to its
            bank inverts the stored bits that INJECT names. The result is zero.
            One injection is armed at a time, and a new INJECT replaces one
-           that has not been used yet.
+           that has not been used yet. A bit named in both fields is inverted
+           once.
 =========  ===============================================================
 
 SETUP and QUERY are events on the QP like any other. They issue ahead of
@@ -281,9 +292,10 @@ INJECT, one event on the QP, wait 20 cycles, then another event. An
 event whose read needed a single-bit correction, in either codeword or both,
 adds one to ``ecc_corrected``. A double-bit
 error in either codeword is counted in ``ecc_uncorrectable``, the context is
-taken as read but its state becomes ERROR, and an RX, doorbell or timeout event
-returns an ERROR completion with status ECC and psn zero and is otherwise
-dropped (not counted in ``dropped``). The flipped bits stay in the context. A SETUP on such a context works normally. A QUERY returns it with
+taken as read but its state becomes ERROR, and an RX, doorbell or timeout event,
+whatever its opcode, returns an ERROR completion with status ECC and psn zero
+and is otherwise dropped (not counted in ``dropped``). A timeout event also
+disarms the timer, ``gen += 1``. The flipped bits stay in the context. A SETUP on such a context works normally. A QUERY returns it with
 state ERROR. An error in a word that the event does not use, because a newer
 update reached it through the bypass, is not counted.
 
@@ -298,7 +310,8 @@ The AHB-Lite slave answers every transfer in one cycle with OKAY, except the
 ERROR responses below, which take two cycles as the protocol requires
 (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high). Only 32-bit
 transfers at word addresses are supported. Unmapped addresses read zero and
-ignore writes.
+ignore writes. Bits that a register does not define read zero, and COUNTER
+indices 12 to 15 return zero.
 
 =======  ========  ===  ========================================================
 Offset   Name      R/W  Contents
@@ -340,7 +353,9 @@ Index  Name                Counts
 7      ecc_corrected       corrected single-bit errors
 8      ecc_uncorrectable   double-bit errors
 9      retry_exceeded      QPs failed by retry exhaustion
-10     stall_cycles        cycles in which an event waited and none issued
+10     stall_cycles        cycles in which an accepted receive or doorbell
+                           event, a command or a timeout waited to issue and
+                           none issued
 11     wb_parks            context writes that parked in the write buffer
 =====  ==================  ================================================
 
@@ -377,7 +392,7 @@ enters reset on a clock edge three or four cycles after the pin falls, and
 leaves it two or three cycles after the pin rises. On the edge at which it
 enters reset, ``rx_ready``, ``db_ready``, ``pb_valid``, ``cq_valid`` and
 ``mbist_done`` fall, each from its own register, and every queued event,
-response and command is lost. Transfers taken in the cycles between the pin
+response and command is lost, and so is an INJECT that has not been used. Transfers taken in the cycles between the pin
 falling and the core logic entering reset are lost too. After reset ends, every context and timer is
 cleared in 256 cycles (initialization), and only then do ``rx_ready``,
 ``db_ready`` and STATUS.core_ready rise. A core reset never disturbs the fabric
@@ -388,10 +403,10 @@ enters reset, and a command accepted before it falls waits for initialization
 and then runs.
 
 ``fab_rst_n`` is synchronized to ``fab_clk`` the same way. While the fabric
-logic is in reset, every transfer to the block gets the two-cycle ERROR
-response, ``ahb_hreadyout`` is high except in the first cycle of each ERROR,
-and reads return zero. Reset clears the staging, result and COMMAND
-registers. After a fabric reset, STATUS.busy reads set only until the core side has
+logic is in reset, every NONSEQ or SEQ transfer to the block gets the
+two-cycle ERROR response, and IDLE and BUSY transfers get OKAY.
+``ahb_hreadyout`` is high except in the first cycle of each ERROR, and reads
+return zero. Reset clears the INJECT, STAGE, RESULT and COMMAND registers. After a fabric reset, STATUS.busy reads set only until the core side has
 finished a command that was in flight, whose result is not delivered, so a
 command can be written in the first cycle after the reset when none was. A fabric reset never disturbs traffic on the core ports, and a command
 that was in flight still runs to its end.

@@ -223,7 +223,8 @@ reads it.
 
 An ACK never writes the timer, since ACK progress is recorded in the context.
 The timer is written only when a POST arms it (nothing was outstanding), when a
-TIMEOUT is processed (re-arm or disarm), and by SETUP, which disarms it. Every
+TIMEOUT is processed (re-arm or disarm; a TIMEOUT on a QP out of RTS, or one
+that reads a double-bit error, disarms), and by SETUP, which disarms it. Every
 arm, re-arm and disarm increments ``gen`` in the context and writes it into the
 entry, so a queued or repeated timeout carries an old generation and is dropped.
 Only the last event of a same-QP run sends a command, with the run's net state.
@@ -347,8 +348,8 @@ The handshake survives a reset of either side.
   does no harm.
 
 Every crossing is constrained with ``set_max_delay -ignore_clock_latency`` and
-``set_false_path -hold``, never with clock groups. The bound is one core
-period (1.111 ns). Held data has at least two core periods from the request
+``set_false_path -hold``, never with clock groups. The bound is 1,000 ps,
+below one core period. Held data has at least two core periods from the request
 edge before the core's copy register samples it, and at least two fabric
 periods on the way back, so the bound leaves a full period of margin. The reset
 pins are asynchronous inputs and get the same kind of bound into the first
@@ -390,10 +391,12 @@ core alone     ``rx_ready``, ``db_ready``, ``pb_valid``, ``cq_valid`` and
                lost. After release, ``tpe_init`` clears every context and timer
                (256 cycles), and only then do ``rx_ready``, ``db_ready`` and
                STATUS.core_ready rise. The fabric registers are untouched.
-fabric alone   Staging, result and COMMAND registers clear. ``ahb_hreadyout``
-               stays high except in the first cycle of an ERROR, and every
-               transfer selected during reset gets the two-cycle ERROR from a
-               small self-clearing responder that fabric reset does not hold.
+fabric alone   INJECT, STAGE, RESULT and COMMAND registers clear.
+               ``ahb_hreadyout`` stays high except in the first cycle of an
+               ERROR, and every NONSEQ or SEQ transfer selected during reset
+               gets the two-cycle ERROR from a small self-clearing responder
+               that fabric reset does not hold; IDLE and BUSY transfers get
+               OKAY.
                Core traffic is untouched, and a command in flight runs to its end
                without delivering its result. STATUS is right in the first
                cycle after reset.

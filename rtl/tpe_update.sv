@@ -231,10 +231,15 @@ module tpe_update
   logic [7:0] credits_next;
   logic [7:0] gen_next;
   logic [2:0] retry_next;
+  logic credits_left;
+
+  assign credits_left = (old.credits != 8'd0);
 
   assign msn_next = old.msn + 24'd1;
   assign sq_psn_next = old.sq_psn + {8'd0, u_event.length};
-  assign credits_next = old.credits - 8'd1;
+  // A POST with nothing outstanding goes out even with no credits, and the
+  // count then stays at zero until an ACK brings the remote's count.
+  assign credits_next = old.credits - {7'd0, credits_left};
   assign gen_next = old.gen + 8'd1;
   assign retry_next = old.retry_cnt + 3'd1;
 
@@ -337,7 +342,7 @@ module tpe_update
           response.cq_type = CQ_ERROR;
           response.cq_status = ST_WINDOW_FULL;
           response.cq_psn = old.sq_psn;
-        end else if (old.credits == 8'd0) begin
+        end else if (~credits_left & ~nothing_outstanding) begin
           response.cq_push = 1'b1;
           response.cq_type = CQ_ERROR;
           response.cq_status = ST_NO_CREDIT;
@@ -364,7 +369,17 @@ module tpe_update
           response.cq_push = 1'b1;
           response.cq_type = CQ_ERROR;
           response.cq_status = ST_ECC;
-        end else if (~ready_to_send | ~gen_match) begin
+          updated.ctx.gen = gen_next;
+          updated.timer_pending = 1'b1;
+          updated.timer_arm = 1'b0;
+        end else if (~ready_to_send) begin
+          // out of RTS no timer is meant to run: disarm the entry, whatever
+          // generation the context holds
+          response.dropped = 1'b1;
+          updated.ctx.gen = gen_next;
+          updated.timer_pending = 1'b1;
+          updated.timer_arm = 1'b0;
+        end else if (~gen_match) begin
           response.dropped = 1'b1;
         end else if (nothing_outstanding) begin
           updated.ctx.gen = gen_next;
