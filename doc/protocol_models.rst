@@ -7,7 +7,7 @@ are model-checked with Rumur (Murphi). There are two small models in
 ``tpe_messages.m`` for the messages between a requester and a responder, and
 ``tpe_pipeline.m`` for the event pipeline, cycle by cycle. ``make -C model``
 runs both, in both pipeline layouts and with the failing variants described
-below, in about five minutes on two threads (``THREADS=2``), and no run
+below, in under four minutes on two threads (``THREADS=2``), and no run
 takes more than two. It is not part of CI.
 
 Message model
@@ -18,11 +18,15 @@ reorders packets. Each direction holds at most two packets. Events follow the
 event processing rules of the interface specification: POST with one or two
 packets, the responder's in-order, ahead, duplicate and out-of-window cases
 with ACK coalescing and the sequence NAK, ACK and NAK at the requester with
-go-back-N retransmission from ``una_psn``, and the five TIMEOUT rules with
-the retry limit. The timer entry has its own command queue (2 entries) and the
-sweep can push several timeouts of one generation into the timeout queue
-(2 entries) before the first is processed. An expired entry is allowed to fire
-at any time, so every order of timeouts and responses is covered.
+go-back-N retransmission from ``una_psn``, the five TIMEOUT rules with the
+retry limit, and the TIMEOUT on a QP out of RTS, which disarms the timer
+whatever its generation. The timer entry has its own command queue (2 entries)
+and the sweep can push several timeouts of one generation into the timeout
+queue (2 entries) before the first is processed. An expired entry is allowed
+to fire at any time, so every order of timeouts and responses is covered. The
+QP leaves RTS only by retry exhaustion, which disarms the timer itself, so the
+disarm out of RTS applies only to timeouts that were queued or swept before
+that disarm reached the entry.
 
 ==============  ======  ========================================================
 Parameter       Model   Stands for
@@ -56,8 +60,19 @@ The checks are:
   generation check, so it never retransmits or counts a retry;
 * progress (Rumur liveness): from every state a state is reachable in which
   every posted message is delivered and acknowledged, or the QP is in ERROR;
+* timer end (Rumur liveness): from every state of a failed QP a state is
+  reachable in which its timer entry is disarmed and no timer command or
+  timeout is queued;
 * deadlock: every state has a successor (a failed QP still takes POSTs, which
   change nothing).
+
+Retry exhaustion disarms the timer itself, so a copy of the model in which a
+timeout out of RTS is only dropped also passes the timer end check (255,044
+states). The check was also run, on two threads, on copies in which retry
+exhaustion leaves the timer armed, as a double-bit error does in the design.
+With the disarm out of RTS that copy passes (324,891 states), and with a drop
+it fails the timer end check (240,091 states), because the sweep finds the
+entry expired again and again.
 
 Pipeline model
 --------------
@@ -145,7 +160,7 @@ Reductions
 
 The one-bank layout without reductions was stopped after 2,400 s on one
 thread with 41,740,000 states explored and about 850,000 still queued, so it
-gave no result. Two reductions bring it to 1,138,695 states and 53 s on two
+gave no result. Two reductions bring it to 1,138,695 states and 33 s on two
 threads, and neither removes a cycle or an event order from the model.
 
 The QP type is a Rumur scalarset. A QP's bank (and with it its timer macro)
@@ -192,32 +207,32 @@ Results
 -------
 
 From one run of ``make -C model THREADS=2`` (Rumur v2025.02.02 with its
-default heuristic symmetry reduction, ``cc -O2 -mcx16``), 284 s in all, on a
-machine shared with other jobs. A failing variant stops at its first error,
-so its count depends on the threads. The ``_one_bank`` variants are the same
+default heuristic symmetry reduction, ``cc -O2 -mcx16``), 205 s in all with
+compilation. A failing variant stops at its first error, so its count depends
+on the threads. The ``_one_bank`` variants are the same
 variants with all three QPs in bank 0.
 
 ==================================  ===========  ==========  ========================================
 Run                                 States       Time        Result
 ==================================  ===========  ==========  ========================================
-messages                            255,044      7 s         no error
-pipeline                            401,220      12 s        no error
-pipeline_one_bank                   1,138,695    41 s        no error
-pipeline_one_bank_progress          1,138,695    110 s       no error, both liveness properties hold
+messages                            309,938      7 s         no error, both liveness properties hold
+pipeline                            401,220      9 s         no error
+pipeline_one_bank                   1,138,695    33 s        no error
+pipeline_one_bank_progress          1,138,695    93 s        no error, both liveness properties hold
 pipeline_credits                    26,283       1 s         no error, both liveness properties hold
 pipeline_one_bank_credits           492          below 1 s   no error, both liveness properties hold
-messages_rearm_keeps_gen            130          below 1 s   fails as expected
-messages_long_lifetime              41,291       below 1 s   fails as expected
-pipeline_no_w_tag                   3,031        below 1 s   fails as expected
-pipeline_no_write_search            130,036      2 s         fails as expected
-pipeline_no_entry_lock              36,520       below 1 s   fails as expected
-pipeline_no_replace_lock            293,348      8 s         fails as expected
-pipeline_search_draining            10,097       below 1 s   fails as expected
-pipeline_one_bank_no_w_tag          24,217       1 s         fails as expected
-pipeline_one_bank_no_write_search   8,813        below 1 s   fails as expected
-pipeline_one_bank_no_entry_lock     9,667        below 1 s   fails as expected
-pipeline_one_bank_no_replace_lock   491,654      12 s        fails as expected
-pipeline_one_bank_search_draining   42,823       1 s         fails as expected
+messages_rearm_keeps_gen            323          below 1 s   fails as expected
+messages_long_lifetime              50,261       below 1 s   fails as expected
+pipeline_no_w_tag                   9,149        1 s         fails as expected
+pipeline_no_write_search            96,816       1 s         fails as expected
+pipeline_no_entry_lock              10,232       below 1 s   fails as expected
+pipeline_no_replace_lock            256,544      4 s         fails as expected
+pipeline_search_draining            10,177       below 1 s   fails as expected
+pipeline_one_bank_no_w_tag          8,882        below 1 s   fails as expected
+pipeline_one_bank_no_write_search   56,942       1 s         fails as expected
+pipeline_one_bank_no_entry_lock     2,535        below 1 s   fails as expected
+pipeline_one_bank_no_replace_lock   535,846      10 s        fails as expected
+pipeline_one_bank_search_draining   2,751        below 1 s   fails as expected
 ==================================  ===========  ==========  ========================================
 
 Neither model finds a fault in the rules as specified or in the pipeline with

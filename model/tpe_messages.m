@@ -558,7 +558,14 @@ begin
   timeout_age := 0;
   out := outstanding();
 
-  if qp_state != QPS_RTS | t.gen != gen then
+  if qp_state != QPS_RTS then
+    -- out of RTS the timer is disarmed whatever the generation
+    new_gen();
+    new_instance();
+    armed := false;
+    push_command(false);
+
+  elsif t.gen != gen then
     -- dropped
 
   else
@@ -632,3 +639,6 @@ invariant "window"
 
 liveness "every message is delivered and acknowledged, or the QP fails"
   qp_state = QPS_ERROR | (una_psn = sq_psn & epsn = sq_psn);
+
+liveness "the timer of a failed QP ends disarmed"
+  qp_state = QPS_RTS | (!entry_armed & command_count = 0 & timeout_count = 0);
