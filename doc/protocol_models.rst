@@ -66,13 +66,15 @@ The checks are:
 * deadlock: every state has a successor (a failed QP still takes POSTs, which
   change nothing).
 
-Retry exhaustion disarms the timer itself, so a copy of the model in which a
-timeout out of RTS is only dropped also passes the timer end check (255,044
-states). The check was also run, on two threads, on copies in which retry
-exhaustion leaves the timer armed, as a double-bit error does in the design.
-With the disarm out of RTS that copy passes (324,891 states), and with a drop
-it fails the timer end check (240,091 states), because the sweep finds the
-entry expired again and again.
+Retry exhaustion disarms the timer itself, so when a timeout out of RTS is
+only dropped (``OUT_OF_RTS_DISARMS`` false) the model also passes the timer
+end check (255,044 states, one run on two threads outside ``make model``).
+With ``EXHAUST_DISARMS`` false, retry exhaustion leaves the timer armed, which
+stands in for a QP that leaves RTS by a double-bit error. The
+``messages_exhaust_armed`` run passes with the disarm out of RTS, and
+``messages_exhaust_armed_timeout_dropped``, which also drops the timeout,
+fails the timer end check because the sweep finds the entry expired again and
+again.
 
 Pipeline model
 --------------
@@ -160,7 +162,7 @@ Reductions
 
 The one-bank layout without reductions was stopped after 2,400 s on one
 thread with 41,740,000 states explored and about 850,000 still queued, so it
-gave no result. Two reductions bring it to 1,138,695 states and 33 s on two
+gave no result. Two reductions bring it to 1,138,695 states and 29 s on two
 threads, and neither removes a cycle or an event order from the model.
 
 The QP type is a Rumur scalarset. A QP's bank (and with it its timer macro)
@@ -207,37 +209,41 @@ Results
 -------
 
 From one run of ``make -C model THREADS=2`` (Rumur v2025.02.02 with its
-default heuristic symmetry reduction, ``cc -O2 -mcx16``), 205 s in all with
+default heuristic symmetry reduction, ``cc -O2 -mcx16``), 221 s in all with
 compilation. A failing variant stops at its first error, so its count depends
 on the threads. The ``_one_bank`` variants are the same
 variants with all three QPs in bank 0.
 
-==================================  ===========  ==========  ========================================
-Run                                 States       Time        Result
-==================================  ===========  ==========  ========================================
-messages                            309,938      7 s         no error, both liveness properties hold
-pipeline                            401,220      9 s         no error
-pipeline_one_bank                   1,138,695    33 s        no error
-pipeline_one_bank_progress          1,138,695    93 s        no error, both liveness properties hold
-pipeline_credits                    26,283       1 s         no error, both liveness properties hold
-pipeline_one_bank_credits           492          below 1 s   no error, both liveness properties hold
-messages_rearm_keeps_gen            323          below 1 s   fails as expected
-messages_long_lifetime              50,261       below 1 s   fails as expected
-pipeline_no_w_tag                   9,149        1 s         fails as expected
-pipeline_no_write_search            96,816       1 s         fails as expected
-pipeline_no_entry_lock              10,232       below 1 s   fails as expected
-pipeline_no_replace_lock            256,544      4 s         fails as expected
-pipeline_search_draining            10,177       below 1 s   fails as expected
-pipeline_one_bank_no_w_tag          8,882        below 1 s   fails as expected
-pipeline_one_bank_no_write_search   56,942       1 s         fails as expected
-pipeline_one_bank_no_entry_lock     2,535        below 1 s   fails as expected
-pipeline_one_bank_no_replace_lock   535,846      10 s        fails as expected
-pipeline_one_bank_search_draining   2,751        below 1 s   fails as expected
-==================================  ===========  ==========  ========================================
+========================================  ===========  ==========  ========================================
+Run                                       States       Time        Result
+========================================  ===========  ==========  ========================================
+messages                                  309,938      6 s         no error, both liveness properties hold
+pipeline                                  401,220      9 s         no error
+pipeline_one_bank                         1,138,695    29 s        no error
+pipeline_one_bank_progress                1,138,695    83 s        no error, both liveness properties hold
+pipeline_credits                          26,283       1 s         no error, both liveness properties hold
+pipeline_one_bank_credits                 492          below 1 s   no error, both liveness properties hold
+messages_exhaust_armed                    324,891      6 s         no error, both liveness properties hold
+messages_rearm_keeps_gen                  221          below 1 s   fails as expected
+messages_long_lifetime                    80,176       below 1 s   fails as expected
+messages_exhaust_armed_timeout_dropped    240,091      6 s         fails as expected
+pipeline_no_w_tag                         27,387       below 1 s   fails as expected
+pipeline_no_write_search                  65,608       below 1 s   fails as expected
+pipeline_no_entry_lock                    904          below 1 s   fails as expected
+pipeline_no_replace_lock                  301,568      7 s         fails as expected
+pipeline_search_draining                  36,620       below 1 s   fails as expected
+pipeline_one_bank_no_w_tag                9,739        below 1 s   fails as expected
+pipeline_one_bank_no_write_search         9,354        below 1 s   fails as expected
+pipeline_one_bank_no_entry_lock           567          below 1 s   fails as expected
+pipeline_one_bank_no_replace_lock         327,318      6 s         fails as expected
+pipeline_one_bank_search_draining         7,637        below 1 s   fails as expected
+========================================  ===========  ==========  ========================================
 
 Neither model finds a fault in the rules as specified or in the pipeline with
 its adopted fixes, in either layout. Each variant removes one fix and must
-fail, which shows that the checks can see the fault.
+fail, which shows that the checks can see the fault. The
+``messages_exhaust_armed`` runs take the QP out of RTS with its timer armed,
+and only the one that also drops the timeout out of RTS must fail.
 
 With 2-entry timer queues all three QPs of the one-bank layout share one
 queue, so at most two events are in flight and ``pipeline_one_bank_credits``
@@ -332,6 +338,15 @@ block drops it, but in a real network this is a duplicate that the rules can
 no longer recognize. Bench scenario: a REQ whose PSN is ahead of ``epsn`` by
 the window or more must be dropped, counted in ``psn_errors``, and answered by
 nothing.
+
+**Timer left running on a failed QP** (``messages_exhaust_armed_timeout_dropped``).
+The QP fails with its timer armed and every later timeout is dropped, so the
+sweep finds the entry expired again and again and the entry is never
+disarmed. The trace is a liveness loop, not a shortest one. Bench scenario:
+with one packet outstanding and the timer armed, INJECT a double-bit error
+into the QP's context and let the timer expire. The first timeout must return
+an ERROR completion with status ECC and disarm the timer, and once the timeout
+queue has emptied no further timeout may issue on that QP.
 
 Decisions
 ---------

@@ -1,7 +1,7 @@
 # Rumur runs of the transport and pipeline models, outside CI: make -C model
 
 BUILD ?= ../build/model
-THREADS ?= 3
+THREADS ?= 2
 RUMUR ?= rumur
 CC ?= cc
 CFLAGS ?= -O2 -mcx16
@@ -10,7 +10,8 @@ CFLAGS ?= -O2 -mcx16
 # changed), expected verifier line
 RUNS = messages pipeline pipeline_one_bank pipeline_one_bank_progress \
        pipeline_credits pipeline_one_bank_credits \
-       messages_rearm_keeps_gen messages_long_lifetime \
+       messages_exhaust_armed \
+       messages_rearm_keeps_gen messages_long_lifetime messages_exhaust_armed_timeout_dropped \
        pipeline_no_w_tag pipeline_no_write_search pipeline_no_entry_lock \
        pipeline_no_replace_lock pipeline_search_draining \
        pipeline_one_bank_no_w_tag pipeline_one_bank_no_write_search pipeline_one_bank_no_entry_lock \
@@ -28,6 +29,17 @@ messages_rearm_keeps_gen.expect = stale timeout passed the generation check
 messages_long_lifetime.model = tpe_messages.m
 messages_long_lifetime.edit = s/^  MAX_AGE : 4;/  MAX_AGE : 6;/
 messages_long_lifetime.expect = packet ahead by the window or more
+
+# a QP that leaves RTS with its timer armed, as on a double-bit error
+EXHAUST_ARMED = s/^  EXHAUST_DISARMS : true;/  EXHAUST_DISARMS : false;/
+
+messages_exhaust_armed.model = tpe_messages.m
+messages_exhaust_armed.edit = $(EXHAUST_ARMED)
+messages_exhaust_armed.expect = No error found
+
+messages_exhaust_armed_timeout_dropped.model = tpe_messages.m
+messages_exhaust_armed_timeout_dropped.edit = $(EXHAUST_ARMED);s/^  OUT_OF_RTS_DISARMS : true;/  OUT_OF_RTS_DISARMS : false;/
+messages_exhaust_armed_timeout_dropped.expect = liveness property "the timer of a failed QP ends disarmed" violated
 
 pipeline.model = tpe_pipeline.m
 pipeline.expect = No error found
@@ -78,6 +90,8 @@ $(foreach v,$(ONE_BANK_VARIANTS),$(eval pipeline_one_bank_$(v).expect = $(pipeli
 messages.deadlock = stuck
 messages_rearm_keeps_gen.deadlock = stuck
 messages_long_lifetime.deadlock = stuck
+messages_exhaust_armed.deadlock = stuck
+messages_exhaust_armed_timeout_dropped.deadlock = stuck
 
 .PHONY: model $(RUNS)
 model: $(RUNS)

@@ -19,6 +19,11 @@ const
   TIMEOUT_WAIT : 2;
   -- false gives the variant that re-arms without a new generation
   REARM_NEW_GEN : true;
+  -- false leaves the timer armed on retry exhaustion, as a double-bit error
+  -- takes the QP out of RTS with its timer running
+  EXHAUST_DISARMS : true;
+  -- false drops a timeout out of RTS like a stale one
+  OUT_OF_RTS_DISARMS : true;
 
 type
   psn_t : 0..TRUE_SPACE-1;
@@ -558,14 +563,14 @@ begin
   timeout_age := 0;
   out := outstanding();
 
-  if qp_state != QPS_RTS then
+  if qp_state != QPS_RTS & OUT_OF_RTS_DISARMS then
     -- out of RTS the timer is disarmed whatever the generation
     new_gen();
     new_instance();
     armed := false;
     push_command(false);
 
-  elsif t.gen != gen then
+  elsif qp_state != QPS_RTS | t.gen != gen then
     -- dropped
 
   else
@@ -589,10 +594,12 @@ begin
 
     elsif retry_cnt = RETRY_LIMIT then
       qp_state := QPS_ERROR;
-      new_gen();
-      new_instance();
-      armed := false;
-      push_command(false);
+      if EXHAUST_DISARMS then
+        new_gen();
+        new_instance();
+        armed := false;
+        push_command(false);
+      end;
 
     else
       retry_cnt := retry_cnt + 1;
