@@ -158,6 +158,10 @@ package tpe_ref_model_pkg;
         tag = (event_in.source == SOURCE_DB) ? event_in.data[63:48] : 16'd0;
         outcome.cq_valid = 1'b1;
         outcome.cq = cq_word(CQ_ERROR, qp, 24'd0, 24'd0, tag, ST_ECC, 1'b0);
+        if (event_in.source == SOURCE_TIMEOUT) begin
+          c.gen = c.gen + 8'd1;
+          outcome.disarm = 1'b1;
+        end
         context_out = c;
         return;
       end
@@ -183,7 +187,12 @@ package tpe_ref_model_pkg;
 
     // timeout
     if (event_in.source == SOURCE_TIMEOUT) begin
-      if (c.state != QPS_RTS || event_in.generation != c.gen) begin
+      if (c.state != QPS_RTS) begin
+        // out of RTS the entry is disarmed, whatever its generation
+        outcome.count[CNT_DROPPED] = 1'b1;
+        c.gen = c.gen + 8'd1;
+        outcome.disarm = 1'b1;
+      end else if (event_in.generation != c.gen) begin
         outcome.count[CNT_DROPPED] = 1'b1;
       end else if (outstanding == 24'd0) begin
         c.gen = c.gen + 8'd1;
@@ -302,14 +311,16 @@ package tpe_ref_model_pkg;
     end else if (32'(outstanding) + 32'(npkts) > 32'(c.window)) begin
       outcome.cq_valid = 1'b1;
       outcome.cq = cq_word(CQ_ERROR, qp, c.sq_psn, 24'd0, tag, ST_WINDOW_FULL, 1'b0);
-    end else if (c.credits == 8'd0) begin
+    end else if (c.credits == 8'd0 && outstanding != 24'd0) begin
       outcome.cq_valid = 1'b1;
       outcome.cq = cq_word(CQ_ERROR, qp, c.sq_psn, 24'd0, tag, ST_NO_CREDIT, 1'b0);
     end else begin
       outcome.pb_valid = 1'b1;
       outcome.pb = pb_word(PB_SEND, qp, c, c.sq_psn, npkts, 24'd0, 8'd0, tag);
       c.sq_psn = c.sq_psn + 24'(npkts);
-      c.credits = c.credits - 8'd1;
+      // with nothing outstanding a POST goes out on zero credits, which stay at zero
+      if (c.credits != 8'd0)
+        c.credits = c.credits - 8'd1;
       if (outstanding == 24'd0) begin
         c.gen = c.gen + 8'd1;
         c.retry_cnt = '0;
@@ -334,12 +345,14 @@ package tpe_ref_model_pkg;
   endfunction
 
   function automatic string describe_context(input ctx_t c);
-    return $sformatf({"state %0d sq_psn %h una_psn %h epsn %h msn %h window %0d credits %0d rq_credits %0d ",
-                      "ack_limit %0d ack_cnt %0d nak_sent %0d retry_limit %0d retry_cnt %0d gen %0d progress %0d ",
-                      "timeout %0d dest_qpn %h pkey %h handle %h"},
-                     c.state, c.sq_psn, c.una_psn, c.epsn, c.msn, c.window, c.credits, c.rq_credits, c.ack_limit,
-                     c.ack_cnt, c.nak_sent, c.retry_limit, c.retry_cnt, c.gen, c.progress, c.timeout, c.dest_qpn,
-                     c.pkey, c.dest_handle);
+    string text;
+    text = $sformatf("state %0d sq_psn %h una_psn %h epsn %h msn %h window %0d credits %0d rq_credits %0d ", c.state,
+                     c.sq_psn, c.una_psn, c.epsn, c.msn, c.window, c.credits, c.rq_credits);
+    text = {text, $sformatf("ack_limit %0d ack_cnt %0d nak_sent %0d retry_limit %0d retry_cnt %0d gen %0d progress %0d ",
+                            c.ack_limit, c.ack_cnt, c.nak_sent, c.retry_limit, c.retry_cnt, c.gen, c.progress)};
+    text = {text, $sformatf("timeout %0d dest_qpn %h pkey %h handle %h", c.timeout, c.dest_qpn, c.pkey,
+                            c.dest_handle)};
+    return text;
   endfunction
 
 endpackage

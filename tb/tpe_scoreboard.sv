@@ -24,6 +24,7 @@ package tpe_scoreboard_pkg;
   typedef struct packed {
     logic [CTX_W-1:0] data;
     logic [1:0] source;
+    logic gen_free;
     int seq;
     longint cycle;
   } prediction_t;
@@ -78,6 +79,7 @@ package tpe_scoreboard_pkg;
     longint last_cycle;
     logic [255:0] inject;
     logic [255:0] flips;
+    bit gen_free;
     int count_low[COUNTERS];
     int count_high[COUNTERS];
     attribution_t attributions[$];
@@ -97,6 +99,7 @@ package tpe_scoreboard_pkg;
       last_cycle = 0;
       inject = '0;
       flips = '0;
+      gen_free = 0;
       for (int i = 0; i < COUNTERS; i++) begin
         count_low[i] = 0;
         count_high[i] = 0;
@@ -122,6 +125,7 @@ package tpe_scoreboard_pkg;
       other.last_cycle = last_cycle;
       other.inject = inject;
       other.flips = flips;
+      other.gen_free = gen_free;
       other.count_low = count_low;
       other.count_high = count_high;
       other.attributions = attributions;
@@ -156,9 +160,9 @@ package tpe_scoreboard_pkg;
     // Hypotheses with equal keys behave the same from here on.
     function string key();
       string text;
-      text = $sformatf("%h %0d %0d %0d %0d %0d %0d %0d %h %h", context_word, rx_position, db_position,
+      text = $sformatf("%h %0d %0d %0d %0d %0d %0d %0d %h %h %0d", context_word, rx_position, db_position,
                        config_position, observed_position[0], observed_position[1], observed_position[2], armed,
-                       inject, flips);
+                       inject, flips, gen_free);
       foreach (pending_pb[i])
         text = {text, $sformatf(" p%h", pending_pb[i].data[PB_W-1:0])};
       foreach (pending_cq[i])
@@ -407,6 +411,29 @@ package tpe_scoreboard_pkg;
 
     function void match(hypothesis h, input int stream, input prediction_t p, input observation_t o);
       attribution_t a;
+      ctx_t predicted;
+      ctx_t seen;
+      logic [7:0] offset;
+      prediction_t later;
+
+      // A generation left open by repeated timeouts is taken from the result.
+      if (stream == STREAM_RESULT && p.gen_free) begin
+        predicted = ctx_t'(p.data);
+        seen = ctx_t'(o.data);
+        offset = seen.gen - predicted.gen;
+        predicted.gen = seen.gen;
+        p.data = predicted;
+        if (p.data == o.data && offset != 8'd0) begin
+          h.context_word.gen = h.context_word.gen + offset;
+          foreach (h.pending_result[i]) begin
+            later = h.pending_result[i];
+            predicted = ctx_t'(later.data);
+            predicted.gen = predicted.gen + offset;
+            later.data = predicted;
+            h.pending_result[i] = later;
+          end
+        end
+      end
       if (p.data != o.data) begin
         h.dead = 1;
         h.reason = $sformatf("%s response %0d at cycle %0d\n  expected %s\n  observed %s", stream_name(stream),
@@ -448,8 +475,10 @@ package tpe_scoreboard_pkg;
       ctx_t context_out;
       outcome_t outcome;
       int ecc;
+      bit was_armed;
       prediction_t p;
 
+      was_armed = h.armed;
       context_in = h.context_word;
       ecc = ECC_CLEAN;
       if (h.flips != '0) begin
@@ -478,11 +507,26 @@ package tpe_scoreboard_pkg;
       if (outcome.disarm)
         h.armed = 0;
 
-      // A TIMEOUT that neither re-arms nor disarms leaves the QP out of RTS
-      // and its entry expired. Any later TIMEOUT of that entry is dropped,
-      // which only the counters show, so the model stops placing them.
-      if (source == SOURCE_TIMEOUT && !outcome.arm && !outcome.disarm)
-        h.armed = 0;
+      // Every timeout that the model places re-arms or disarms its entry.
+      if (source == SOURCE_TIMEOUT && !outcome.arm && !outcome.disarm) begin
+        h.dead = 1;
+        h.reason = "a processed TIMEOUT left its entry neither re-armed nor disarmed";
+      end
+
+      // An expired entry can send further timeouts until the first is
+      // processed. Each that finds the QP out of RTS adds one to gen, so gen
+      // is open from a timeout that leaves the QP out of RTS, or a SETUP out
+      // of RTS over an armed timer, up to the next SETUP into RTS.
+      p.gen_free = h.gen_free;
+      if (source == SOURCE_TIMEOUT && context_out.state != QPS_RTS)
+        h.gen_free = 1;
+      if (source == SOURCE_CONFIG && event_in.opcode == CMD_SETUP) begin
+        if (context_out.state == QPS_RTS)
+          h.gen_free = 0;
+        else if (was_armed)
+          h.gen_free = 1;
+      end
+      p.gen_free = p.gen_free | h.gen_free;
 
       p.source = source;
       p.seq = seq;
