@@ -267,19 +267,24 @@ reason.
        a tool.
      - open; the mutants check of every sign-off lists both survivors
    * - W7
-     - A QP whose context took an uncorrectable ECC error keeps any armed
-       timer. The TIMEOUT that reads the error returns the ECC ERROR
-       completion and writes the context back in ERROR, and the expired entry
-       then sends a TIMEOUT at every sweep until software runs SETUP. Each of
-       these is dropped.
-     - No change, since this is the specified behaviour. The timer is
-       written only on arm, re-arm, disarm and SETUP, a TIMEOUT on a QP out
-       of RTS is dropped, and SETUP disarms the entry. The ecc run
-       arms a timer of 8 ticks with the POST that writes a double-bit error.
-       It checks the one ECC completion (psn zero) and its time, no further
-       completion or request over two sweeps, in which 4 TIMEOUT events issue
-       and are all counted in ``dropped``, and no TIMEOUT in the two sweeps
-       after SETUP.
+     - A QP left out of RTS by an uncorrectable context read kept its armed
+       timer. The expired entry then sent a TIMEOUT at every sweep until
+       software ran SETUP, and each was counted in ``timeout_events`` and
+       ``dropped``.
+     - A TIMEOUT on a QP out of RTS, and a TIMEOUT that reads a double-bit
+       error, disarm the timer with ``gen += 1``, so the expiry gives at most
+       one TIMEOUT and the entry ends disarmed. The ecc run sets up one QP
+       with a timer of 24 to 60 ticks while every other QP is in RESET, and
+       the POST that arms the timer writes a double-bit error into the low
+       codeword. The word is then read by a receive event, a second POST, a
+       QUERY, or the TIMEOUT itself, one reader per pass. Each pass checks
+       through COUNTER 2 and 6 that exactly one TIMEOUT issues by the end of
+       the expiry window, dropped or answered with the ECC completion when it
+       reads the word, and that none issues in the six sweeps after it. It
+       also checks the ECC completion (or the QUERY's ERROR state), one SEND
+       and no other response, and a ``gen`` raised by exactly the arm and the
+       disarm. With the update unit of release 1.0, each pass reports 12 or
+       13 further TIMEOUT events.
      - closed (ecc)
    * - W8
      - The write buffer keeps the entry of the write register's held QP from

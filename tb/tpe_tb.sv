@@ -2022,22 +2022,147 @@ module tpe_tb;
         offer_rx(next_request(qp), 0);
     endtask
 
+    // One QP with an armed timer takes a double-bit error in its low
+    // codeword, written by the POST that arms the timer. The word is read by
+    // a receive event, a second POST, a QUERY, or by the TIMEOUT itself.
+    // Every other QP is in RESET and nothing else runs, so the expiry gives
+    // exactly one TIMEOUT, which leaves the entry disarmed: no TIMEOUT may
+    // issue in the six sweeps after it.
+    task expiry_after_ecc(input int reader);
+      string names[4] = '{"receive event", "second POST", "QUERY", "TIMEOUT"};
+      int timeouts[4] = '{24, 37, 50, 60};
+      int first_bits[4] = '{12, 40, 2, 71};
+      int second_bits[4] = '{97, 119, 65, 30};
+      int qp;
+      int timeout;
+      int npkts;
+      logic [15:0] tag;
+      logic [CTX_W-1:0] result;
+      ctx_t c;
+      ctx_t loaded;
+      ctx_t seen;
+      logic [31:0] start_count[COUNTERS];
+      logic [31:0] expiry_count[COUNTERS];
+      logic [31:0] later_count[COUNTERS];
+      longint start;
+      longint armed;
+      longint ecc_cycle;
+      longint window_end;
+      int completions;
+      int requests;
+      string what;
+
+      qp = 8 * 191;
+      timeout = timeouts[reader];
+      npkts = 1 + 3 * reader;
+      what = $sformatf("ECC read by the %s", names[reader]);
+      read_counter(CNT_TIMEOUT_EVENTS, start_count[CNT_TIMEOUT_EVENTS]);
+      read_counter(CNT_DROPPED, start_count[CNT_DROPPED]);
+      read_counter(CNT_ECC_UNCORRECTABLE, start_count[CNT_ECC_UNCORRECTABLE]);
+      pb_log.delete();
+      pb_log_cycle.delete();
+      cq_log.delete();
+      cq_log_cycle.delete();
+      log_responses = 1;
+      start = core_cycle;
+
+      c = make_context(QPS_RTS, 16'd100, 8'd50, 4'd1, 3'd3, 16'(timeout));
+      c.rq_credits = 8'd3;
+      run_command(CMD_SETUP, qp, 4'd0, c, 32'd0, 1'b1, result);
+      loaded = ctx_t'(result);
+      setup_context[qp] = c;
+      remote_psn[qp] = c.epsn;
+      window_of[qp] = c.window;
+
+      // the POST arms the timer and stores the flipped bits
+      run_command(CMD_INJECT, qp, 4'd0, '0, inject_register(first_bits[reader], second_bits[reader], 1'b1), 1'b0,
+                  result);
+      offer_db(post_word(qp, 16'(npkts)), 0);
+      armed = last_db_accept_cycle;
+      cycles(30);
+      case (reader)
+        0: offer_rx(next_request(qp), 0);
+        1: begin
+          tag = 16'($urandom());
+          offer_db(db_word(qp, OP_POST, 16'd2, tag), 0);
+        end
+        2: begin
+          run_command(CMD_QUERY, qp, 4'd0, '0, 32'd0, 1'b1, result);
+          seen = ctx_t'(result);
+          if (seen.state != QPS_ERROR)
+            miss($sformatf("%s: QUERY returned state %0d, ERROR expected", what, seen.state));
+        end
+        default: ;
+      endcase
+
+      // the single TIMEOUT of the expiry, then six sweeps
+      window_end = armed + TICK_CYCLES * (longint'(timeout) + 1) + SWEEP_CYCLES + 64;
+      while (core_cycle < window_end)
+        @(posedge core_clk);
+      read_counter(CNT_TIMEOUT_EVENTS, expiry_count[CNT_TIMEOUT_EVENTS]);
+      read_counter(CNT_DROPPED, expiry_count[CNT_DROPPED]);
+      read_counter(CNT_ECC_UNCORRECTABLE, expiry_count[CNT_ECC_UNCORRECTABLE]);
+      cycles(6 * 2048);
+      read_counter(CNT_TIMEOUT_EVENTS, later_count[CNT_TIMEOUT_EVENTS]);
+      read_counter(CNT_DROPPED, later_count[CNT_DROPPED]);
+      log_responses = 0;
+
+      // counted once, dropped unless it read the flipped bits itself
+      if (expiry_count[CNT_TIMEOUT_EVENTS] - start_count[CNT_TIMEOUT_EVENTS] != 32'd1)
+        miss($sformatf("%s: %0d TIMEOUT events by the end of the expiry window, 1 expected", what,
+                       expiry_count[CNT_TIMEOUT_EVENTS] - start_count[CNT_TIMEOUT_EVENTS]));
+      if (expiry_count[CNT_DROPPED] - start_count[CNT_DROPPED] != ((reader == 3) ? 32'd0 : 32'd1))
+        miss($sformatf("%s: dropped rose by %0d by the end of the expiry window, %0d expected", what,
+                       expiry_count[CNT_DROPPED] - start_count[CNT_DROPPED], (reader == 3) ? 0 : 1));
+      if (expiry_count[CNT_ECC_UNCORRECTABLE] - start_count[CNT_ECC_UNCORRECTABLE] != 32'd1)
+        miss($sformatf("%s: ecc_uncorrectable rose by %0d, 1 expected", what,
+                       expiry_count[CNT_ECC_UNCORRECTABLE] - start_count[CNT_ECC_UNCORRECTABLE]));
+      if (later_count[CNT_TIMEOUT_EVENTS] != expiry_count[CNT_TIMEOUT_EVENTS] || later_count[CNT_DROPPED] != expiry_count[CNT_DROPPED])
+        miss($sformatf("%s: %0d more TIMEOUT events and %0d more dropped in six sweeps after the expiry, none expected",
+                       what, later_count[CNT_TIMEOUT_EVENTS] - expiry_count[CNT_TIMEOUT_EVENTS],
+                       later_count[CNT_DROPPED] - expiry_count[CNT_DROPPED]));
+
+      // One SEND, and one ECC completion unless a QUERY read the word. When
+      // the TIMEOUT reads it, the completion comes at the expiry.
+      ecc_cycle = first_cq(qp, CQ_ERROR, ST_ECC);
+      if (ecc_cycle < 0 && reader != 2)
+        miss($sformatf("%s: no ECC completion", what));
+      if (reader == 3)
+        check_expiry(qp, timeout, first_pb(qp, PB_SEND, start), ecc_cycle, "ECC completion from the TIMEOUT");
+      completions = 0;
+      foreach (cq_log[i])
+        if (int'(cq_log[i][31:8]) == qp)
+          completions++;
+      requests = 0;
+      foreach (pb_log[i])
+        if (int'(pb_log[i][31:8]) == qp)
+          requests++;
+      if (completions != ((reader == 2) ? 0 : 1) || requests != 1)
+        miss($sformatf("%s: %0d completions and %0d requests, %0d and 1 expected", what, completions, requests,
+                       (reader == 2) ? 0 : 1));
+
+      // gen: one step for the arm and one for the disarm by the TIMEOUT
+      run_command(CMD_QUERY, qp, 4'd0, '0, 32'd0, 1'b1, result);
+      seen = ctx_t'(result);
+      if (seen.state != QPS_ERROR || seen.gen != loaded.gen + 8'd2)
+        miss($sformatf("%s: QUERY after the expiry gives state %0d gen %0d, ERROR and gen %0d expected", what,
+                       seen.state, seen.gen, loaded.gen + 8'd2));
+    endtask
+
     task test_ecc();
       logic [31:0] counters[COUNTERS];
       int qps[5];
       int single_bits[5];
       int double_bits[5][2];
-      int timer_qp;
-      longint start;
-      longint armed;
-      longint expired;
-      logic [31:0] timeouts_before;
-      logic [31:0] timeouts_later;
-      logic [31:0] timeouts_settled;
-      logic [31:0] timeouts_after_setup;
-      int completions;
-      watchdog_cycles = 40000;
+      watchdog_cycles = 110000;
       start_block(0);
+
+      // an armed timer on a context with a double-bit error, before any
+      // other QP leaves RESET
+      /*verilator unroll_disable*/
+      for (int reader = 0; reader < 4; reader++)
+        expiry_after_ecc(reader);
+
       /*verilator unroll_disable*/
       for (int i = 0; i < 5; i++) begin
         qps[i] = i + 8 * (20 + 7 * i);
@@ -2086,60 +2211,6 @@ module tpe_tb;
       inject_write(qps[4], inject_register(double_bits[4][0], double_bits[4][1], 1'b1), 1'b0);
       cycles(30);
       query_qp(qps[4]);
-      finish_traffic();
-      check_counters(counters);
-
-      // An armed timer on a context with a double-bit error. The POST that
-      // arms the timer also writes the flipped bits, so the first TIMEOUT
-      // reads them and returns the ECC completion, and the context is left in
-      // ERROR. No later TIMEOUT may send anything, and once SETUP has
-      // disarmed the entry none may issue.
-      timer_qp = 5 + 8 * 150;
-      setup_qp(timer_qp, make_context(QPS_RTS, 16'd64, 8'd50, 4'd1, 3'd3, 16'd8), 1'b1);
-      pb_log.delete();
-      pb_log_cycle.delete();
-      cq_log.delete();
-      cq_log_cycle.delete();
-      log_responses = 1;
-      start = core_cycle;
-      inject_write(timer_qp, inject_register(40, 100, 1'b1), 1'b1);
-      while (first_cq(timer_qp, CQ_ERROR, ST_ECC) < 0
-             && core_cycle < last_db_accept_cycle + TICK_CYCLES * (8 + 1) + SWEEP_CYCLES + 64)
-        @(posedge core_clk);
-      armed = first_pb(timer_qp, PB_SEND, start);
-      expired = first_cq(timer_qp, CQ_ERROR, ST_ECC);
-      check_expiry(timer_qp, 8, armed, expired, "ECC completion from the first TIMEOUT");
-
-      // two sweeps with the entry still expired
-      read_counter(CNT_TIMEOUT_EVENTS, timeouts_before);
-      cycles(2 * SWEEP_CYCLES);
-      read_counter(CNT_TIMEOUT_EVENTS, timeouts_later);
-      note($sformatf("QP %0d: %0d TIMEOUT events in two sweeps after the ECC completion", timer_qp,
-                     timeouts_later - timeouts_before));
-
-      // SETUP disarms the entry
-      setup_qp(timer_qp, make_context(QPS_RTS, 16'd64, 8'd50, 4'd1, 3'd3, 16'hffff), 1'b1);
-      cycles(64);
-      read_counter(CNT_TIMEOUT_EVENTS, timeouts_settled);
-      cycles(2 * SWEEP_CYCLES);
-      read_counter(CNT_TIMEOUT_EVENTS, timeouts_after_setup);
-      if (timeouts_after_setup != timeouts_settled)
-        fail($sformatf("QP %0d: %0d TIMEOUT events in two sweeps after SETUP", timer_qp,
-                       timeouts_after_setup - timeouts_settled));
-
-      // one completion in all, and no request
-      completions = 0;
-      foreach (cq_log[i])
-        if (int'(cq_log[i][31:8]) == timer_qp)
-          completions++;
-      if (completions != 1)
-        fail($sformatf("QP %0d: %0d completions from its expired timer, one expected", timer_qp, completions));
-      if (count_pb(timer_qp, PB_RETX, start, core_cycle) != 0)
-        fail($sformatf("QP %0d: RETX request after the ECC error", timer_qp));
-      log_responses = 0;
-
-      // the next event sees the SETUP's context
-      offer_rx(next_request(timer_qp), 0);
       finish_traffic();
       check_counters(counters);
     endtask
@@ -2309,6 +2380,72 @@ module tpe_tb;
         fail($sformatf("retry_exceeded went from %0d to %0d over %0d exhaustions", initial_count, final_count, total));
     endtask
 
+    // Credits run out with packets outstanding, then an ACK brings credit 0
+    // and acknowledges everything. With nothing outstanding a POST goes out
+    // on zero credits, which stay at zero, and a POST behind it with a packet
+    // outstanding gets NO_CREDIT. An ACK with credit 8 then restores sending.
+    task post_without_credits();
+      logic [CTX_W-1:0] result;
+      logic [23:0] base;
+      longint start;
+      longint zero_post;
+      ctx_t c;
+      ctx_t seen;
+      int qp;
+      int sends;
+      qp = 8 * 200 + 3;
+      c = make_context(QPS_RTS, 16'd100, 8'd1, 4'd1, 3'd3, 16'hffff);
+      c.rq_credits = 8'd0;
+      setup_qp(qp, c, 1'b1);
+      base = c.sq_psn;
+      pb_log.delete();
+      pb_log_cycle.delete();
+      cq_log.delete();
+      cq_log_cycle.delete();
+      log_responses = 1;
+      start = core_cycle;
+
+      // the last credit, then everything acknowledged with credit 0
+      offer_db(db_word(qp, OP_POST, 16'd2, 16'h0011), 20);
+      offer_rx(rx_word(qp, OP_ACK, base + 24'd1, 1'b0, 1'b0, 16'd0, 8'd0, 24'd1), 20);
+
+      // out 0 and credits 0: the POST goes out
+      zero_post = core_cycle;
+      offer_db(db_word(qp, OP_POST, 16'd1, 16'h0022), 20);
+      sends = 0;
+      foreach (pb_log[i])
+        if (int'(pb_log[i][31:8]) == qp && pb_log[i][7:0] == PB_SEND && pb_log_cycle[i] >= zero_post)
+          if (pb_log[i][79:56] == base + 24'd2 && pb_log[i][95:80] == 16'd1 && pb_log[i][159:144] == 16'h0022)
+            sends++;
+      if (sends != 1)
+        miss($sformatf("QP %0d: %0d SEND requests for the POST after the ACK with credit 0, 1 expected", qp, sends));
+      if (first_cq(qp, CQ_ERROR, ST_NO_CREDIT) >= 0)
+        miss($sformatf("QP %0d: NO_CREDIT with nothing outstanding", qp));
+      run_command(CMD_QUERY, qp, 4'd0, '0, 32'd0, 1'b1, result);
+      seen = ctx_t'(result);
+      if (seen.credits != 8'd0 || seen.sq_psn != base + 24'd3 || seen.una_psn != base + 24'd2)
+        miss($sformatf("QP %0d: QUERY after the POST on zero credits gives credits %0d sq_psn %h una_psn %h, 0 %h %h expected",
+                       qp, seen.credits, seen.sq_psn, seen.una_psn, base + 24'd3, base + 24'd2));
+
+      // credits 0 with a packet outstanding: NO_CREDIT
+      offer_db(db_word(qp, OP_POST, 16'd1, 16'h0033), 20);
+      if (first_cq(qp, CQ_ERROR, ST_NO_CREDIT) < 0)
+        miss($sformatf("QP %0d: no NO_CREDIT for a POST with credits 0 and a packet outstanding", qp));
+
+      // an ACK with credit 8 restores sending
+      offer_rx(rx_word(qp, OP_ACK, base + 24'd2, 1'b0, 1'b0, 16'd0, 8'd8, 24'd2), 20);
+      offer_db(db_word(qp, OP_POST, 16'd1, 16'h0044), 0);
+      offer_db(db_word(qp, OP_POST, 16'd3, 16'h0055), 20);
+      if (count_pb(qp, PB_SEND, start, FOREVER) != 4)
+        miss($sformatf("QP %0d: %0d SEND requests, 4 expected", qp, count_pb(qp, PB_SEND, start, FOREVER)));
+      run_command(CMD_QUERY, qp, 4'd0, '0, 32'd0, 1'b1, result);
+      seen = ctx_t'(result);
+      if (seen.credits != 8'd6)
+        miss($sformatf("QP %0d: credits %0d after two POSTs on credit 8, 6 expected", qp, seen.credits));
+      log_responses = 0;
+      finish_traffic();
+    endtask
+
     // timeouts with and without progress, exhaustion, re-setup of armed timers
     task test_timeout();
       logic [31:0] counters[COUNTERS];
@@ -2336,8 +2473,9 @@ module tpe_tb;
       bit tg_acked;
       int guard;
       watchdog_cycles = 80000;
-      log_responses = 1;
       start_block(0);
+      post_without_credits();
+      log_responses = 1;
       qa = 8 * 3 + 0;
       qb = 8 * 7 + 2;
       qc = 8 * 11 + 4;
