@@ -256,7 +256,9 @@ that armed it was issued, when nothing holds issue. An expired entry can send
 further TIMEOUT events until the first one is processed. Those carry the same
 generation and are dropped. Because the sweep can also read an entry just
 before a queued re-arm reaches it, the number of timeouts counted in
-``dropped`` is not predictable from the ports. When no other command waits for
+``dropped`` is not predictable from the ports. On a QP that is not in RTS each
+of them also disarms the timer and adds one to ``gen``, so ``gen`` is not
+predictable either until the next SETUP. When no other command waits for
 the QP's timer macro (QP bits 2:1), one expiry gives exactly one TIMEOUT event.
 
 Configuration commands
