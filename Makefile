@@ -128,19 +128,27 @@ $(B)/reports/congestion.rpt: $(B)/3_2_place.odb flow/scripts/congestion.tcl flow
 congestion: $(B)/reports/congestion.rpt
 	@grep -A11 "Final congestion report" $(B)/logs/congestion.log
 
-# Floorplan and scan targets, held on the placed design; the bad case must fail.
+# Floorplan and scan targets, held on the placed design; each bad case must
+# fail, and on its own target.
 CHECKED_ODB ?= $(B)/3_2_place.odb
 
 check-floorplan: $(CHECKED_ODB)
 	CHECKED_ODB=$(CHECKED_ODB) $(OPENROAD) flow/scripts/check_floorplan.tcl
 
-check-floorplan-bad: $(CHECKED_ODB)
-	@if CHECKED_ODB=$(CHECKED_ODB) SETTINGS_OVERRIDE=tests/cases/settings_signal_layer_m8.tcl \
-	    $(OPENROAD) flow/scripts/check_floorplan.tcl > $(B)/logs/check_floorplan_bad.log 2>&1; then \
-	  echo "check_floorplan passed a settings file with signals on M8"; exit 1; \
+define expect_floorplan_failure
+	@if CHECKED_ODB=$(CHECKED_ODB) SETTINGS_OVERRIDE=tests/cases/$(1).tcl \
+	    $(OPENROAD) flow/scripts/check_floorplan.tcl > $(B)/logs/check_floorplan_$(1).log 2>&1; then \
+	  echo "check_floorplan passed tests/cases/$(1).tcl"; exit 1; \
+	elif ! grep -q '^FAIL $(2):' $(B)/logs/check_floorplan_$(1).log; then \
+	  tail -5 $(B)/logs/check_floorplan_$(1).log; echo "check_floorplan failed on tests/cases/$(1).tcl without FAIL $(2)"; exit 1; \
 	else \
-	  grep "FAIL" $(B)/logs/check_floorplan_bad.log; echo "check_floorplan failed on the bad case, as it must"; \
+	  grep '^FAIL' $(B)/logs/check_floorplan_$(1).log; echo "check_floorplan failed on tests/cases/$(1).tcl, as it must"; \
 	fi
+endef
+
+check-floorplan-bad: $(CHECKED_ODB)
+	$(call expect_floorplan_failure,settings_signal_layer_m8,settings signal_layers)
+	$(call expect_floorplan_failure,settings_scan_chain_600,scan chains)
 
 # The flow must stop on each bad input below, run from the real checkpoints.
 define expect_failure
@@ -163,15 +171,17 @@ flow-fail-cases: $(B)/1_synth.v $(B)/2_3_tapcell.odb
 early: $(CHECKED_ODB)
 	signoff run signoff/tpe.toml --early $(CHECKED_ODB) --out $(B)/signoff_early
 
-# CI: the flow through the power grid and the checks on that database
-flow-ci:
-	$(MAKE) pdn
-	$(MAKE) check-floorplan check-floorplan-bad flow-fail-cases early CHECKED_ODB=$(B)/2_4_pdn.odb
+# CI: the flow through placement and the checks on its database
+CI_ODB := $(B)/3_2_place.odb
 
-# own checks on the floorplan's netlist, and each check on its bad input
+flow-ci:
+	$(MAKE) place
+	$(MAKE) check-floorplan check-floorplan-bad flow-fail-cases early CHECKED_ODB=$(CI_ODB)
+
+# own checks on the placed netlist, and each check on its bad input
 checks-ci:
 	$(MAKE) check-own-bad
-	$(MAKE) check-four-state check-read-path check-vt NETLIST=$(B)/2_4_pdn.odb
+	$(MAKE) check-four-state check-read-path check-vt NETLIST=$(CI_ODB)
 
 ci:
 	signoff run signoff/tpe.toml --only lock,design,bench,mutants,coverage --out $(B)/signoff_ci

@@ -320,40 +320,164 @@ verdict [expr {[llength $plain_flops] == 4 && $synchronizers == 2}] "plain flops
 verdict [expr {[llength $scan_flops] > 0 && ![llength $bad_enable]}] "scan enable" \
   "[llength $scan_flops] scan flops, [llength $bad_enable] with SE not on scan_en"
 
-# chains, once stitched: from each scan_in port along SI and QN
-set stitched 0
-foreach bterm [$block getBTerms] {
-  if {[string match scan_in* [$bterm getName]] && [llength [[$bterm getNet] getITerms]]} {
-    set stitched 1
+# chains
+# Before stitching every SI takes its own flop's QN, and the chains are those
+# that scan_stitch.tcl will cut: it leaves out the synchronizers' first stages,
+# gives each clock domain enough chains for the length setting, hands the rest
+# of the chain count to the domains with the longest chains, and cuts each
+# domain into chains of equal length. The partition is computed again here
+# from the same settings (scan_stitch.tcl keeps its own copy), so a design or
+# setting that cannot be stitched in 16 chains of 650 fails at placement.
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return "no driver"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return $master
+    }
+  }
+  return "no net"
+}
+
+# The scan flops whose SI a net reaches, through buffers and delay cells.
+proc next_scan_flops {net} {
+  set found {}
+  set nets [list $net]
+  set visited 0
+  while {[llength $nets] && [incr visited] <= 1000} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|HB)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set domains [dict create]
+set domain_of [dict create]
+set first_stages {}
+set unclocked {}
+set own_loops 0
+foreach inst $scan_flops {
+  if {[regexp {\.stage1\$} [$inst getName]]} {
+    lappend first_stages $inst
+    continue
+  }
+  set source [clock_port [$inst findITerm CLK]]
+  if {$source ni {core_clk fab_clk}} {
+    lappend unclocked "[$inst getName] ($source)"
+    continue
+  }
+  dict lappend domains $source $inst
+  dict set domain_of $inst $source
+  if {$inst in [next_scan_flops [[$inst findITerm QN] getNet]]} {
+    incr own_loops
   }
 }
+set flop_count [dict size $domain_of]
+set stitched 0
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]] && [llength [next_scan_flops [$bterm getNet]]]} {
+    incr stitched
+  }
+}
+
 if {!$stitched} {
-  puts "SKIP scan chains: not stitched yet, no scan_in port drives a flop"
+  set chain_counts [dict create]
+  dict for {source flops} $domains {
+    dict set chain_counts $source [expr {([llength $flops] + $scan_max_chain_length - 1) / $scan_max_chain_length}]
+  }
+  while {$flop_count && [tcl::mathop::+ {*}[dict values $chain_counts]] < $scan_max_chains} {
+    set longest ""
+    set longest_length 0
+    dict for {source chains} $chain_counts {
+      set length [expr {double([llength [dict get $domains $source]]) / $chains}]
+      if {$length > $longest_length} {
+        set longest $source
+        set longest_length $length
+      }
+    }
+    dict incr chain_counts $longest
+  }
+  set chains 0
+  set longest 0
+  set detail {}
+  dict for {source count} $chain_counts {
+    set flops [llength [dict get $domains $source]]
+    set length [expr {($flops + $count - 1) / $count}]
+    incr chains $count
+    set longest [expr {max($longest, $length)}]
+    lappend detail "$source $flops flops in $count of at most $length"
+  }
+  set fab_chains [expr {[dict exists $chain_counts fab_clk] ? [dict get $chain_counts fab_clk] : 0}]
+  verdict [expr {$flop_count > 0 && $own_loops == $flop_count && ![llength $unclocked] &&
+                 $chains <= 16 && $longest <= 650 && $chains == $scan_max_chains && $fab_chains == 1}] "scan chains" \
+    "not stitched, $flop_count scan flops will make $chains chains, longest $longest flops, limit 16 of 650\
+     ([expr {[llength $detail] ? [join $detail {, }] : "no scan flop on core_clk or fab_clk"}]);\
+     settings $scan_max_chains chains of at most $scan_max_chain_length, one on fab_clk;\
+     $own_loops with SI on their own QN, [llength $first_stages] first stages left out,\
+     [llength $unclocked] on another clock[expr {[llength $unclocked] ? " [lrange $unclocked 0 2]" : ""}]"
 } else {
+  # stitched: from each scan_in port along SI and QN
   set lengths {}
-  set chained 0
+  set chained [dict create]
+  set broken {}
   foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]]} continue
-    set net [$bterm getNet]
+    set next [next_scan_flops [$bterm getNet]]
     set length 0
-    while {$net ne "NULL"} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-          set next [$iterm getInst]
-        }
+    set clocks {}
+    while {[llength $next] == 1} {
+      set inst [lindex $next 0]
+      if {[dict exists $chained $inst] || ![dict exists $domain_of $inst]} {
+        lappend broken "[$bterm getName] reaches [$inst getName] twice or off the chained flops"
+        break
       }
-      if {$next eq "" || $length > [llength $scan_flops]} break
+      dict set chained $inst 1
+      lappend clocks [dict get $domain_of $inst]
       incr length
-      set net [[$next findITerm QN] getNet]
+      set next [next_scan_flops [[$inst findITerm QN] getNet]]
     }
-    lappend lengths $length
-    incr chained $length
+    if {[llength $next] > 1} {
+      lappend broken "[$bterm getName] forks after $length flops"
+    }
+    if {[llength [lsort -unique $clocks]] > 1} {
+      lappend broken "[$bterm getName] mixes [lsort -unique $clocks]"
+    }
+    if {$length} {
+      lappend lengths $length
+    }
   }
-  set chains [llength [lsearch -all -not $lengths 0]]
-  set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
-  verdict [expr {$chains <= $scan_max_chains && $longest <= $scan_max_chain_length && $chained == [llength $scan_flops]}] "scan chains" \
-    "$chains chains, longest $longest flops, $chained of [llength $scan_flops] scan flops chained"
+  set chains [llength $lengths]
+  set longest [expr {$chains ? [tcl::mathfunc::max {*}$lengths] : 0}]
+  verdict [expr {$flop_count > 0 && ![llength $unclocked] && ![llength $broken] && $chains <= 16 && $longest <= 650 &&
+                 $chains <= $scan_max_chains && $longest <= $scan_max_chain_length && [dict size $chained] == $flop_count}] "scan chains" \
+    "stitched: $chains chains, longest $longest flops, limit 16 of 650, settings $scan_max_chains of $scan_max_chain_length; [dict size $chained] of $flop_count scan flops chained,\
+     [llength $first_stages] first stages left out, [llength $unclocked] on another clock[expr {[llength $unclocked] ? " [lrange $unclocked 0 2]" : ""}];\
+     faults: [expr {[llength $broken] ? [lrange $broken 0 2] : "none"}]"
 }
 
 if {$failures} {
