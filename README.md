@@ -146,7 +146,7 @@ signed off. `make model` also needs Debian's `rumur`.
 
 ## Commands
 
-The test command, which CI runs (in a clean clone of commit 9738340: 19.5 minutes beside the release sign-off run; the commits after it change only documents and run records):
+The test command, which CI runs. It builds the flow through placement and holds the placed database (3_2_place.odb, the one that scan stitching reads) to the floorplan and scan targets, with the chains that stitching will cut from it, and to `signoff run --early`. In a clean clone of commit 3eda886, beside another layout run, the flow and its checks took 15.6 minutes, after the sign-off part had stopped in 42 s on that commit's bench (tests ecc, timeout and random fail). That part passed in 2.3 minutes on commit bec927d, so CI on a passing bench takes about 18 minutes. The commit after 3eda886 changes only this README:
 
     make ci
 
@@ -163,7 +163,7 @@ committed views to the built ones and compares its figures with the record.
 
 | Target | What it does |
 |---|---|
-| `make ci` | `signoff run --only lock,design,bench,mutants,coverage`; the flow through the power grid, which stops on an unconstrained port, an unmatched constraint, an illegal macro or an unfed supply; the floorplan and scan target check and its failing case; `signoff run --early` on the power-grid database; the own checks on it and each check's failing case |
+| `make ci` | `signoff run --only lock,design,bench,mutants,coverage`; the flow through placement (global placement, legalization and repair), which stops on an unconstrained port, an unmatched constraint, an illegal macro or an unfed supply, and its failing cases; on the placed database, the floorplan and scan target check (before stitching, with the chains that stitching will cut) and its two failing cases, `signoff run --early`, and the own checks and each check's failing case |
 | `make signoff` | the whole flow to GDS (through the threshold-swap ECO stage), the hand-off views and their read-back, the own checks on the final netlist and the full `signoff run --record` |
 | `make place report image` | synthesis to the placed database under build/flow, timing per mode, the floorplan picture |
 | `make congestion` | a global-route probe of the placed design with congestion maps |
