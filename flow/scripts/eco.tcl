@@ -8,8 +8,8 @@
 #   on its data path, each kept only if it gains and hold stays above a floor;
 # - a hold miss gets slower flavours of the cells on its data path, one at a
 #   time, each kept only if setup stays within the margin.
-# Delay cells for what hold misses remain need the routers again, and are
-# off unless ECO_DELAY_CELLS=1 (see below).
+# What swaps leave, a hold miss or a pin over the slew limit, gets delay cells
+# or a buffer, which need the routers again (see below).
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] hold_cells.tcl]
 read_db $build/5_3_fill.odb
@@ -238,21 +238,65 @@ if {[footprints] ne $before} {
   error "the swaps moved or resized a cell"
 }
 
-# hold, by delay cells
-# Endpoints still below the margin can get delay cells at their pins
-# (hold_cells.tcl). The new cells are then placed with every other cell
-# held, their nets and the nets they split lose their wires, and the global
-# and detailed routers route those again. On the second routing's database
-# that detailed route worked through the whole design (30% of its first pass
-# after 12 minutes on 13 threads, at 32 GB), about what a full route costs,
-# so the step runs only with ECO_DELAY_CELLS=1; otherwise the endpoints are
-# listed and the stage goes on.
+# hold by delay cells, slew by buffers
+# Endpoints still below the margin get delay cells at their pins
+# (hold_cells.tcl). A net whose loads are still over the slew limit gets a
+# buffer halfway between its driver and those loads, which takes them over,
+# so that neither half carries the whole wire. The new cells are then placed
+# with every other cell held, their nets and the nets they split lose their
+# wires, and the global and detailed routers route those again. That
+# detailed route costs about what a full route does (on the second routing
+# 30% of its first pass after 12 minutes on 13 threads, at 32 GB), so the
+# step runs only when sign-off would fail without it, on a hold miss below
+# 0 ps or a pin over the slew limit. ECO_DELAY_CELLS=1 runs it always, and
+# ECO_DELAY_CELLS=0 never.
 set inserted {}
 set touched {}
-if {[info exists ::env(ECO_DELAY_CELLS)] && $::env(ECO_DELAY_CELLS)} {
+set hold_misses [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
+set slew_misses [llength [slew_violators]]
+set delay_cells [expr {[info exists ::env(ECO_DELAY_CELLS)] ? $::env(ECO_DELAY_CELLS) : ($hold_misses || $slew_misses)}]
+puts "after the swaps: $hold_misses endpoints below 0 ps hold, $slew_misses pins over the slew limit; delay cells and buffers [expr {$delay_cells ? "on" : "off"}]"
+if {$delay_cells} {
   # The routers see every change from here on.
   global_route -start_incremental -allow_congestion
   lassign [endpoint_delay_cells eco_hold_ $hold_margin $setup_margin] inserted touched short
+
+  set loads [dict create]
+  foreach name [slew_violators] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+      puts "slew: $name is no load pin, left as it is"
+      continue
+    }
+    dict lappend loads [[$iterm getNet] getName] $name
+  }
+  set index 0
+  dict for {net_name names} $loads {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "slew: net $net_name has no driver"
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach name $names {
+      lassign [[[$block findITerm $name] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [sta::find_pin $name]
+    }
+    set units [$block getDbUnitsPerMicron]
+    set x [expr {($driver_x + $sum_x / [llength $names]) / 2.0 / $units}]
+    set y [expr {($driver_y + $sum_y / [llength $names]) / 2.0 / $units}]
+    while {[$block findInst eco_slew_$index] ne "NULL" || [$block findNet eco_slew_net_$index] ne "NULL"} { incr index }
+    insert_buffer -net [get_nets -quiet $net_name] -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_R \
+      -location [list $x $y] -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    puts [format "slew: eco_slew_%d at %.1f %.1f um takes %d loads of %s" $index $x $y [llength $pins] $net_name]
+    lappend inserted eco_slew_$index
+    lappend touched $net_name eco_slew_net_$index
+  }
 } else {
   set left [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
   puts "delay cells: off; [llength $left] endpoints below 0 ps hold"
@@ -322,7 +366,7 @@ report_checks -path_delay max -group_path_count 5 -format end -digits 1
 report_checks -path_delay min -group_path_count 5 -format end -digits 1
 
 # Only the new cells and fillers moved.
-set after [lsearch -all -inline -not -regexp [footprints] {^(eco_hold_\d+|FILLER\S*) }]
+set after [lsearch -all -inline -not -regexp [footprints] {^(eco_(hold|slew)_\d+|FILLER\S*) }]
 set earlier [lsearch -all -inline -not -regexp $before {^FILLER\S* }]
 set after [lsearch -all -inline -not -regexp $after {^FILLER}]
 if {$after ne $earlier} {
