@@ -270,7 +270,6 @@ if {$delay_cells} {
     }
     dict lappend loads [[$iterm getNet] getName] $name
   }
-  set index 0
   dict for {net_name names} $loads {
     set net [$block findNet $net_name]
     set driver [$net getFirstOutput]
@@ -290,12 +289,14 @@ if {$delay_cells} {
     set units [$block getDbUnitsPerMicron]
     set x [expr {($driver_x + $sum_x / [llength $names]) / 2.0 / $units}]
     set y [expr {($driver_y + $sum_y / [llength $names]) / 2.0 / $units}]
-    while {[$block findInst eco_slew_$index] ne "NULL" || [$block findNet eco_slew_net_$index] ne "NULL"} { incr index }
+    # insert_buffer appends a number to the names it is given
     insert_buffer -net [get_nets -quiet $net_name] -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_R \
-      -location [list $x $y] -buffer_name eco_slew_$index -net_name eco_slew_net_$index
-    puts [format "slew: eco_slew_%d at %.1f %.1f um takes %d loads of %s" $index $x $y [llength $pins] $net_name]
-    lappend inserted eco_slew_$index
-    lappend touched $net_name eco_slew_net_$index
+      -location [list $x $y] -buffer_name eco_slew_ -net_name eco_slew_net_
+    set new_net [[$block findITerm [lindex $names 0]] getNet]
+    set buffer [[$new_net getFirstOutput] getInst]
+    puts [format "slew: %s at %.1f %.1f um takes %d loads of %s" [$buffer getName] $x $y [llength $pins] $net_name]
+    lappend inserted [$buffer getName]
+    lappend touched $net_name [$new_net getName]
   }
 } else {
   set left [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
