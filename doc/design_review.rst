@@ -108,7 +108,7 @@ that pass on the RTL, and R7 and R9 by the routed layout and its sign-off.
        each local read mux stand in one column, the pair mux is kept as its
        own gates, the macros carry no M6 straps, and the timer stacks stand
        at the east edge.
-     - run record "Release 1.0": global route with no overflow after both
+     - run record "Release 1.1": global route with no overflow after both
        repairs, and detailed route with no violation after 7 passes, every
        macro pin reached. Sign-off's routing, drc and lvs checks pass on it.
    * - R8
@@ -132,9 +132,9 @@ that pass on the RTL, and R7 and R9 by the routed layout and its sign-off.
      - minor
      - The macros are clocked about 50 ps ahead of the flops.
      - sign-off hold at the fast corner in every mode, which passes on
-       release 1.0 (+10.2 ps at FF, run record "Release 1.0"). There the
-       macros lead the mean register by 47.6 to 64.9 ps at SS and 20.8 to
-       48.8 ps at FF at the CTS stage.
+       release 1.1 (+7.1 ps at FF, run record "Release 1.1"). There the
+       macros lead the mean register by 44.8 to 67.0 ps at SS and 23.7 to
+       43.7 ps at FF at the CTS stage.
    * - C1
      - Event 0 on QP X is in W while event 5 on X is in A. Its write reaches
        the bank one cycle later, meets event 5's read and parks. A compared

@@ -2,9 +2,11 @@ Holbaek-TPE integration notes
 =============================
 
 Holbaek-TPE is delivered to the chip top as a hard macro, one for each 400GbE
-port. These notes describe release 1.0: the database that one `make signoff`
-built from a clean checkout of commit 9cc236d, and whose sign-off ended in
-SIGNOFF PASS (run record "Release 1.0"). Timing, power and IR drop rest on the
+port. These notes describe release 1.1: the database that ``make final``
+built from a clean checkout of commit 59eeb42, with the ECO stage of commit
+0e206ad, and whose ``make signoff`` at commit 58a4c6a ended in SIGNOFF PASS
+(run record "Release 1.1"). Its pins sit on the same edges and layers as
+release 1.0's, but in other places along each edge. Timing, power and IR drop rest on the
 SRAM macros' typical-only view, so every figure of them below is an estimate.
 The ports, registers and event rules are in "Holbaek-TPE interface", and the
 design and its floorplan in "Holbaek-TPE specification".
@@ -62,12 +64,12 @@ arrival at the block's port registers, measured by sign-off from the clock pin:
 ==========  ========  ==================  =========================
 Clock       Corner    Mean insertion      Port registers, spread
 ==========  ========  ==================  =========================
-core_clk    SS        332.7 ps            44.4 ps of 55.6 allowed
-core_clk    TT        254.5 ps            42.3 ps
-core_clk    FF        211.2 ps            40.6 ps
-fab_clk     SS        134.8 ps            7.8 ps of 125 allowed
-fab_clk     TT        100.1 ps            8.2 ps
-fab_clk     FF        81.1 ps             8.3 ps
+core_clk    SS        336.8 ps            26.0 ps of 55.6 allowed
+core_clk    TT        256.9 ps            24.7 ps
+core_clk    FF        212.5 ps            23.7 ps
+fab_clk     SS        154.5 ps            16.0 ps of 125 allowed
+fab_clk     TT        114.0 ps            12.1 ps
+fab_clk     FF        91.1 ps             9.4 ps
 ==========  ========  ==================  =========================
 
 The SRAM macros are clocked ahead of the registers inside the block, and
@@ -123,16 +125,16 @@ Timing margins
 
 Worst slack of the block alone, from sign-off with extracted parasitics and
 5% OCV, in every mode and at each corner (estimates, since the macros'
-timing view is typical only). The worst setup path at SS runs from
-``pb_ready`` to a ``pb_data`` port register, and the worst hold paths at FF
-end on scan inputs.
+timing view is typical only). The worst setup path at SS runs from the
+arbiter's write-buffer hit register to the write data of bank 0, and the
+worst hold paths at FF run from ``rx_data`` to the receive buffer's entries.
 
 =======  ==========  ==========  ===========  ==========  ===========  ==========
 Corner   func setup  func hold   shift setup  shift hold  mbist setup  mbist hold
 =======  ==========  ==========  ===========  ==========  ===========  ==========
-SS       +8.3 ps     +24.1 ps    +691.5 ps    +24.1 ps    +8.3 ps      +24.1 ps
-TT       +107.5 ps   +16.2 ps    +782.3 ps    +16.2 ps    +107.5 ps    +16.2 ps
-FF       +157.1 ps   +10.2 ps    +832.6 ps    +10.2 ps    +157.1 ps    +10.2 ps
+SS       +12.1 ps    +16.4 ps    +746.9 ps    +16.4 ps    +12.1 ps     +16.4 ps
+TT       +117.7 ps   +12.2 ps    +833.1 ps    +12.2 ps    +117.7 ps    +12.2 ps
+FF       +167.1 ps   +7.1 ps     +874.1 ps    +7.1 ps     +167.1 ps    +7.1 ps
 =======  ==========  ==========  ===========  ==========  ===========  ==========
 
 The block holds at least 6 ps of hold slack at every corner, because hold
@@ -164,7 +166,7 @@ Power and IR drop
 The block has one supply net, ``VDD``, and one ground, ``VSS``, both as wide
 straps on M9. The top's grid must land on them along their length.
 
-On the bench's sustained workload at TT, one copy draws 156.8 mW, of which 143.2 mW
+On the bench's sustained workload at TT, one copy draws 156.9 mW, of which 143.2 mW
 are the macros' stated figures (5 mW per ``fakeram_256x128`` and 3 mW per
 ``fakeram_256x64``) and 2.7 mW leakage. Two copies draw about 314 mW.
 
@@ -254,7 +256,7 @@ Each Liberty model is written by a timing run with only its own corner loaded,
 because with several corners loaded every file gets the slow clock-to-output.
 Its SDC leaves out the driving cell of the clock ports, which would otherwise
 add about 25 ps to every arc. The models' clock-to-output includes the block's
-clock tree (332.7 ps of mean insertion at SS), so the top must time them with
+clock tree (336.8 ps of mean insertion at SS), so the top must time them with
 propagated clocks. With ideal clocks OpenSTA takes that insertion off. The
 Liberty area is the cells' and macros' area, not the footprint of the LEF
 (62,157 um2). ``make check-views`` reads every view back: the LEF in OpenROAD,

@@ -450,7 +450,7 @@ utilization, and the die is 1.6 times as wide as tall.
 The block is planned at about 48,000 cells. The limits plan 96,000 cells,
 twice that estimate, because sign-off's size check allows 1.5 times the planned
 figure and should stop only gross growth. The count against the estimate is
-kept in the README (49,518 cells after synthesis of release 1.0, 3.2% over).
+kept in the README (49,870 cells after synthesis of release 1.1, 3.9% over).
 
 * Macros: 16 x 16.72 x 84 = 22,472 um2 and 4 x 16.72 x 42 = 2,809 um2, so
   25,281 um2 in all.
@@ -560,7 +560,7 @@ The static IR drop must stay within 3% per rail, which is 21 mV at 0.70 V and
 sustained workload run's activity. The drop is measured from the M9 pins, so
 the chip top's drop to those pins adds to it (see "Holbaek-TPE integration
 notes", section Power and IR drop, which also gives the drop that sign-off
-measured on release 1.0).
+measured on release 1.1).
 
 
 Clock tree
@@ -588,9 +588,9 @@ so the gates sit at the leaves of one tree with the ungated registers. Only the
 branches that arrive early are padded, up to the median register. The macros
 are taken off the tree while it is built and get a trunk of their own from the
 clock port, repeated every 90 um or less, with a driver and delay cells at
-each clock pin that set its lead. In release 1.0 the core tree has 69.1 ps of
-skew and 369.8 ps of mean insertion at SS at the CTS stage, and the macros lead
-the mean register by 47.6 to 64.9 ps at SS and 20.8 to 48.8 ps at FF. Hold at
+each clock pin that set its lead. In release 1.1 the core tree has 69.1 ps of
+skew and 372.2 ps of mean insertion at SS at the CTS stage, and the macros lead
+the mean register by 44.8 to 67.0 ps at SS and 23.7 to 43.7 ps at FF. Hold at
 the macro inputs passes at every corner in sign-off.
 
 The port registers are kept near the mean clock arrival, because the port

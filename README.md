@@ -7,117 +7,129 @@ credits, ACK coalescing and retry state, and sends ACK, NAK, SEND and
 retransmit requests to the packet builder and completions to the host. It
 issues one event per cycle at 900 MHz, back-to-back events on one queue pair
 included. The block is built flat in ASAP7 from SystemVerilog with our own
-Yosys and OpenROAD scripts, one per stage, driven by make: 49,518 cells after
-synthesis, 61,374 in the final database, and 20 SRAM macros.
+Yosys and OpenROAD scripts, one per stage, driven by make: 49,870 cells after
+synthesis, 61,937 in the final database, and 20 SRAM macros.
 
-**Release 1.0 is signed off.** One `make signoff` from a clean checkout of
-commit 9cc236d, with an empty build folder, built the database, its hand-off
-views and their read-back, passed the own checks, and ended in SIGNOFF PASS.
-`signoff run signoff/tpe.toml --release` on that database, with its text
-views committed under views/ and the run's record in runs/signoff.csv,
-ended in SIGNOFF PASS: 30 checks passed (rebuilt and record among them), and frozen, antenna, levels and faults were not applicable (run record "Release 1.0").
+**Release 1.1 is signed off.** It carries the update unit's timer disarm out
+of RTS and its zero-credit POST rule (commit 59eeb42). `make final` built its
+database from a clean clone of that commit, with `build/` an empty link to a
+folder under /var/cache, and `make signoff` at commit 58a4c6a, with the
+release's text views committed under views/, found every stage up to date,
+read the views back, passed the own checks, and ended in SIGNOFF PASS: 29 checks passed, rebuilt among them, and frozen,
+antenna, levels, faults and record were not applicable
+(run record "Release 1.1"). `signoff run signoff/tpe.toml --release` on the
+same build then ended in SIGNOFF PASS with 30 checks passed, rebuilt and
+record among them. The commits between 59eeb42 and 58a4c6a change
+the bench, the protocol models, the documents, the CI target and its checks,
+and the ECO stage, which was given delay cells and buffers and ran again in
+that build, with the pin check and final stage after it. Every figure below
+comes from those two runs on the one database unless its row says otherwise.
 
-![placed floorplan](runs/2026-12-22-release-1.0-placed.png)
+![placed floorplan](runs/2026-12-22-release-1.1-placed.png)
 
-The floorplan of release 1.0 after placement, cells coloured by unit, drawn
-by `make image` from the release run's placed database. The sixteen
+The floorplan of release 1.1 after placement, cells coloured by unit, drawn
+by `make image` from the release's placed database. The sixteen
 context-bank macros stand in four corner clusters, with the two banks of each
 local read mux in one column above and below the middle band, and the four
 timer macros at the east edge. The logic fills the cross of free core between
 them, and the 15 um channels between the macro columns carry the banks' read
-and write buses. The routed picture is runs/2026-12-22-release-1.0-routed.png.
+and write buses. The routed picture is runs/2026-12-22-release-1.1-routed.png.
 
 ## Targets and results
 
-Every figure comes from the release run unless the last column says otherwise.
+"Sign-off" in the last column is the `make signoff` of release 1.1 at
+commit 58a4c6a.
 Timing, power and IR drop rest on the typical-only SRAM view (a 10% derate on
 its delays and the macros' stated power), so they are estimates.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV | 1.111 ns | met in func and mbist: worst +8.3 ps at SS, +107.5 ps at TT, +157.1 ps at FF (estimate) | release run, `signoff run` slack |
-| Hold at every corner, every mode | 0 (6 ps kept for the top) | met: worst +10.2 ps at FF, +16.2 ps at TT, +24.1 ps at SS (estimate) | release run, slack |
-| Fabric clock and scan shift | 2.5 ns, 10 ns | met; shift setup +691.5 ps at SS | release run, slack |
-| Port budgets, uncertainty, modes | as the locked limits | pass (sdc, constrained, exceptions) | release run |
-| Port registers near the mean clock arrival | 5% of the period | 44.4 ps of 55.6 ps for core_clk at SS | release run, clocks |
-| Clock-pin slew at TT | 60 ps | worst 41.6 ps, no pin over | release run, clocks |
-| Data slew, capacitance | 320 ps, Liberty | no pin over at any corner, worst 301 ps at SS | release run, electrical |
-| A buffer at every port | every port | pass | release run, electrical |
-| Events per kcycle | at least 1,000 | 1,000 | release run, bench (workload) |
-| Response latency | at most 8 cycles | 7 | release run, bench (latency) |
-| MBIST of all 20 macros | at most 12,000 cycles | 11,529 on RTL and in the gate simulation of the routed netlist | release run, bench and gatesim |
-| SLVT share | at most 32% | 4.9% SLVT of 61,374 cells in the final netlist | `make signoff`, checks/vt_mix.sh |
-| Outline | 1.6:1 at 53% | 315.360 x 197.100 um (62,157 um2, the locked goal), 53.2% at the floorplan, 57.9% in the final database | release run, goals |
+| Core clock at SS 0.63 V 100 C, 5% OCV | 1.111 ns | met in func and mbist: worst +12.1 ps at SS, +117.7 ps at TT, +167.1 ps at FF (estimate) | sign-off, slack |
+| Hold at every corner, every mode | 0 (6 ps kept for the top) | met: worst +7.1 ps at FF, +12.2 ps at TT, +16.4 ps at SS (estimate) | sign-off, slack |
+| Fabric clock and scan shift | 2.5 ns, 10 ns | met; shift setup +746.9 ps at SS | sign-off, slack |
+| Port budgets, uncertainty, modes | as the locked limits | pass (sdc, constrained, exceptions) | sign-off |
+| Port registers near the mean clock arrival | 5% of the period | 26.0 ps of 55.6 ps for core_clk at SS (mean arrival 336.8 ps); 16.0 of 125 ps for fab_clk | sign-off, clocks |
+| Clock-pin slew at TT | 60 ps | worst 43.5 ps, no pin over | sign-off, clocks |
+| Data slew, capacitance | 320 ps, Liberty | no pin over at any corner, worst 315.2 ps at SS; capacitance worst 13.5 of 23.0 fF | sign-off, electrical |
+| A buffer at every port | every port | pass | sign-off, electrical |
+| Events per kcycle | at least 1,000 | 1,000 | sign-off, bench (workload) |
+| Response latency | at most 8 cycles | 7 | sign-off, bench (latency) |
+| MBIST of all 20 macros | at most 12,000 cycles | 11,529 on RTL and in the gate simulation of the routed netlist | sign-off, bench and gatesim |
+| SLVT share | at most 32% | 4.5% SLVT of 61,937 cells in the final netlist | `make signoff`, checks/vt_mix.sh |
+| Outline | 1.6:1 at 53% | 315.360 x 197.100 um (62,157 um2, the locked goal), 58% in the final database | sign-off, goals |
 | Pin edges and layers | as specified; signals on M1 to M7 | held by check_floorplan and by the LEF read-back | CI, check-views |
-| Global route | no overflow | 0 after both repairs | run record "Release 1.0" |
-| Detailed route | no violation | 0 after 7 passes (65 min on 13 threads); every macro pin reached | release run, routing; times in the run record |
-| LVS | every pin on its net | pass | release run, lvs |
-| DRC | no class beyond a stock block's | pass | release run, drc |
-| Static IR drop | 3% per rail | 1.31% VDD, 0.83% VSS (estimate) | release run, ir |
-| Power on the workload | none set | 156.8 mW at TT, 143.2 mW of it the macros' stated figures (estimate) | release run, power |
-| Scan chains | at most 16 of at most 650 | 16 chains, at most 636 flops (chain 15 the 536 fab_clk flops); all shift on the routed netlist | `make signoff`, checks/scan_shift.sh |
+| Global route | no overflow | 0 after both repairs | run record "Release 1.1" |
+| Detailed route | no violation | 0 after 7 passes (35 min on 13 threads), and 0 after the ECO's route of its touched nets; every macro pin reached | sign-off, routing; times in the run record |
+| LVS | every pin on its net | pass | sign-off, lvs |
+| DRC | no class beyond a stock block's | pass | sign-off, drc |
+| Static IR drop | 3% per rail | 1.31% VDD, 0.83% VSS (estimate) | sign-off, ir |
+| Power on the workload | none set | 156.9 mW at TT, 143.2 mW of it the macros' stated figures (estimate) | sign-off, power |
+| Scan chains | at most 16 of at most 650 | 16 chains, at most 636 flops (chain 15 the 536 fab_clk flops); all shift on the routed netlist | `make signoff`, checks/scan_shift.sh; CI holds the chains that stitching will cut |
 | Four-state reset | no unknown control output | 8 outputs known after release | `make signoff`, checks/four_state_reset.sh |
 | No test logic between macro read data and first flop | none | none, at most 6 levels | `make signoff`, checks/read_path.sh |
 | Hand-off views read back | every view | 24 of 24 items | `make signoff`, checks/views_check.sh |
-| Mutants | 85% of 30, 70% of 20 more | 96.7% and 95% | release run, mutants |
-| Coverage | 90% of lines and branches | 100% of lines and 99.5% of branches | release run, coverage |
+| Mutants | 85% of 30, 70% of 20 more | 96.7% and 95% | sign-off, mutants |
+| Coverage | 90% of lines and branches | 100% of lines and 99.5% of branches | sign-off, coverage |
 
 ## Status
 
-Closed in release 1.0 (each commit gives its reason from a report or review):
-- **One clean run.** `make signoff` from a clean clone of 9cc236d, with an
-  empty build folder and no step by hand, built the database, the views and
-  their read-back, passed the own checks and ended in SIGNOFF PASS
-  (run record "Release 1.0"). The third routing's database had needed its
-  route databases dated by hand.
-- **Clock tree.** Clock gates are split into ICGx4 copies placed by their
-  registers, only early branches are padded to the median register, and the
-  macros have a repeated trunk of their own. At the CTS stage core_clk skew
-  is 69.1 ps and mean insertion 369.8 ps at SS (188.5 and 602.6 ps on the
-  third routing), and each macro leads the mean register by 47.6 to 64.9 ps
-  at SS. The ICGx4 copies keep every register clock pin under 60 ps at TT.
-- **Test control slew.** CTS and global route free scan_en, test_mode and
-  mbist_mode for electrical repair, as placement does, so the scan_en
-  branches to the gate copies are buffered.
-- **Global route** repairs a second time on its final routes, inside an
-  incremental route. The full route after the first repair had taken setup
-  from +20.1 to -40.9 ps and hold from +13.9 to -16.7 ps; after the second
-  repair they stood at +20.2 and +14.8 ps.
-- **Bank 4 lo pins.** Each hi macro sits one M4 track off its lo twin, where
-  the router had left out a piece of a straight M4 run. The pin check stops
-  the flow on a missed macro pin and draws no wire.
-- **Output port buffers** keep the port's net; the final stage renames none.
-- **pb_ready and cq_ready** reach only the port registers' eight slice gates:
-  the output queues' FIFO entry gates enable on push alone.
-- **Hold margin.** At least 6 ps of hold at every corner in every mode, for
-  the top's flat timing.
-- **Pending list** empty; the specification says why the locked cell figure
-  is twice the estimate.
-- **Verification.** The write-buffer replace with another entry of the bank
-  draining is in the pipeline model, the specification and a hazards case;
-  MBIST takes no read from a macro in a cycle that writes it (11,529 cycles);
-  a timeout at distances 1 to 5 behind a SETUP; 16,380 retry exhaustions
-  read through COUNTER 9; the SRAM models are plain Verilog. The ecc run
-  checks a timer left armed on a QP whose context took an uncorrectable
-  error (one ECC completion, the later TIMEOUTs dropped, none after SETUP),
-  and the hazards run a parked last write held in its entry through idle
-  cycles (design review W7 and W8). These two cases joined the bench after
-  the clean run's commit, so the release run is the first sign-off to run
-  them.
-- **Hand-off views** are built and read back by `make signoff`, the text
-  views are committed under views/ and held to the built ones by
-  `[[rebuilt]]`, and the integration notes describe this database.
+Closed in release 1.1 (each commit gives its reason from a report or run):
+- **Timer left armed after an ECC error.** A TIMEOUT on a QP out of RTS, and
+  a TIMEOUT that reads a double-bit error, disarm the timer with `gen += 1`,
+  so a QP that leaves RTS through an uncorrectable context read gets at most
+  one TIMEOUT for the expiry. The ecc run checks this with each of the four
+  readers of the damaged word (a receive event, a second POST, a QUERY and
+  the TIMEOUT itself) and fails on any later TIMEOUT; with the update unit of
+  release 1.0 each pass saw 12 or 13 of them (design review W7). The message
+  model holds the rule, and a `make model` variant without it fails.
+- **Zero credits.** A POST with nothing outstanding goes out with no credits
+  left, and credits stay at zero until an ACK brings the remote's count, so a
+  remote that once advertised zero credits no longer stops the QP for good.
+  The timeout run's zero-credit case fails on release 1.0's update unit.
+- **CI reaches placement.** `make ci` builds the flow through placement and
+  runs the floorplan and scan target check, `signoff run --early` and the own
+  checks on the placed database. The chain check computes the chains that
+  stitching will cut from that database and fails, never skips, when it has
+  nothing to check; a second failing case (chains of 600 flops) shows it
+  failing.
+- **ECO for what swaps cannot fix.** When threshold swaps leave a hold miss
+  below 0 ps or a pin over the slew limit, the ECO stage adds delay cells at
+  the endpoints below its 9 ps margin and a buffer on each long net with
+  loads over the limit, and routes the touched nets again. On release 1.1 it
+  took two scan_in hold misses (-9.8 ps at FF) and five slew misses
+  (356 ps on scan_en test enables) to +6.9 ps and none.
+- **Documents.** The interface states the read-back of undefined register
+  bits and counters 12 to 15, INJECT with one bit named twice, what fabric
+  reset clears and answers, what stall_cycles counts and the unused INJECT
+  lost at core reset; the crossing bound reads 1,000 ps, and the integration
+  notes say which test pins are timed in which mode.
+- Carried from release 1.0: the clock tree with ICGx4 gate copies, buffered
+  test controls, the second repair at global route, the macro pin offsets and
+  pin check, the output port buffers, the port registers' slice gates, at
+  least 6 ps of hold at every corner, an empty pending list, and the hand-off
+  views read back and held by `[[rebuilt]]`.
 
 Open:
 - Timing, power and IR drop rest on the SRAM macros' typical-only view and
   are estimates.
-- At FF eight of the twenty macros lead the mean register by less than the
-  35 ps aimed for (20.8 to 48.8 ps at the CTS stage); sign-off's hold at the
-  macro inputs passes at every corner.
-- The final netlist holds 7,031 hold buffers (11% of its cells). On the
-  validation run 3,049 of the CTS stage's 3,331 drove a scan input, because
-  the chains are stitched by placement before the tree exists. Stitching
-  again by clock leaf after the tree has not been tried.
+- At FF six of the twenty macros lead the mean register by less than the
+  35 ps aimed for (23.7 to 43.7 ps at the CTS stage), and at SS bank 6 lo
+  leads by 67.0 ps, above the 65 ps aimed for; sign-off's hold at the macro
+  inputs passes at every corner.
+- The final netlist holds 6,951 hold buffers (11% of its cells), most of
+  them on scan inputs, because the chains are stitched by placement before
+  the tree exists. Stitching again by clock
+  leaf after the tree has not been tried.
+- The pin positions within each edge differ from release 1.0, since the
+  floorplan places pins from the new netlist; the edges, layers and pin
+  counts per edge are unchanged (views/tpe_top_pin_order.txt).
+- After repeated TIMEOUTs of one expiry on a QP out of RTS, `gen` cannot be
+  predicted from the ports until the next SETUP, and the bench takes it from
+  the observed SETUP or QUERY result there. An extra TIMEOUT fails only the
+  quiet ecc case, since the specification allows repeats under load. The
+  write-buffer depth of 4 was run only outside sign-off.
+- The chain check before stitching repeats scan_stitch.tcl's partition in
+  its own code, so the two can drift apart.
 - Design review W3 (a timeout behind a receive or doorbell event at distance
   5 is not run) and W6 (two surviving mutants, argued equivalent, not
   proved).
@@ -146,13 +158,20 @@ signed off. `make model` also needs Debian's `rumur`.
 
 ## Commands
 
-The test command, which CI runs. It builds the flow through placement and holds the placed database (3_2_place.odb, the one that scan stitching reads) to the floorplan and scan targets, with the chains that stitching will cut from it, and to `signoff run --early`. In a clean clone of commit 3eda886, beside another layout run, the flow and its checks took 15.6 minutes, after the sign-off part had stopped in 42 s on that commit's bench (tests ecc, timeout and random fail). That part passed in 2.3 minutes on commit bec927d, so CI on a passing bench takes about 18 minutes. The commit after 3eda886 changes only this README:
+The test command, which CI runs. It builds the flow through placement and
+holds the placed database (3_2_place.odb, the one that scan stitching reads)
+to the floorplan and scan targets, with the chains that stitching will cut
+from it, and to `signoff run --early`. A clean clone of commit 58a4c6a passed
+`.ci/run` with an empty environment in 23.9 minutes, beside a full sign-off
+run, and one of 8091a00 in 20.4 minutes beside a global route, both over the
+20-minute aim. No CI run of these commits was timed on an idle machine.
+The commits after 58a4c6a change only documents and run records:
 
     make ci
 
 The release is rebuilt with one command, from a clean checkout with `build/`
-an empty link to a folder under /var/cache (about 3.5 hours on 15 cores,
-at most 35 GB during detailed routing):
+an empty link to a folder under /var/cache (about 3 to 3.5 hours on 15
+cores, at most 36 GB during detailed routing):
 
     make signoff
 
@@ -164,7 +183,7 @@ committed views to the built ones and compares its figures with the record.
 | Target | What it does |
 |---|---|
 | `make ci` | `signoff run --only lock,design,bench,mutants,coverage`; the flow through placement (global placement, legalization and repair), which stops on an unconstrained port, an unmatched constraint, an illegal macro or an unfed supply, and its failing cases; on the placed database, the floorplan and scan target check (before stitching, with the chains that stitching will cut) and its two failing cases, `signoff run --early`, and the own checks and each check's failing case |
-| `make signoff` | the whole flow to GDS (through the threshold-swap ECO stage), the hand-off views and their read-back, the own checks on the final netlist and the full `signoff run --record` |
+| `make signoff` | the whole flow to GDS (through the ECO stage: threshold swaps, and delay cells and buffers with a route of the touched nets when swaps leave a hold or slew miss), the hand-off views and their read-back, the own checks on the final netlist and the full `signoff run --record` |
 | `make place report image` | synthesis to the placed database under build/flow, timing per mode, the floorplan picture |
 | `make congestion` | a global-route probe of the placed design with congestion maps |
 | `make model` | both protocol models and the variants that must fail |
