@@ -85,10 +85,10 @@ Each reset may be applied alone. A core reset alone loses every queued event,
 response and command, clears every context and timer in 256 cycles after it
 ends, and only then raises ``rx_ready`` and ``db_ready``. It never disturbs the
 fabric registers, and the AHB-Lite slave keeps answering. A fabric reset alone
-gives every AHB-Lite transfer the two-cycle ERROR response while it lasts, and
-never disturbs traffic on the core ports. With ``test_mode`` high both resets
-come straight from their pins. The details are in "Holbaek-TPE interface",
-section Resets. ``test_mode`` and ``mbist_mode`` are static and may change only
+gives every NONSEQ or SEQ transfer the two-cycle ERROR response while it lasts,
+and IDLE and BUSY transfers get OKAY. It never disturbs traffic on the core
+ports. With ``test_mode`` high both resets come straight from their pins. The
+details are in "Holbaek-TPE interface", section Resets. ``test_mode`` and ``mbist_mode`` are static and may change only
 while ``core_rst_n`` is low, and ``scan_en`` must be low outside scan shift.
 
 
