@@ -57,6 +57,7 @@
   "bench": {
     "top": "tpe_tb",
     "files": [
+      "tb/tpe_tb_pkg.sv",
       "tb/tpe_ref_model.sv",
       "tb/tpe_scoreboard.sv",
       "tb/tpe_tb.sv"

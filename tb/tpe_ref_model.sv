@@ -1,7 +1,7 @@
 // Reference model of event processing and configuration commands
 package tpe_ref_model_pkg;
 
-  import tpe_pkg::*;
+  import tpe_tb_pkg::*;
 
   // event sources
   localparam logic [1:0] SOURCE_RX = 2'd0;

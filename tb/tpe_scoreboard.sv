@@ -1,7 +1,7 @@
 // Scoreboard over the free issue order of receive and doorbell events
 package tpe_scoreboard_pkg;
 
-  import tpe_pkg::*;
+  import tpe_tb_pkg::*;
   import tpe_ref_model_pkg::*;
 
   localparam int STREAM_PB = 0;

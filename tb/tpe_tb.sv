@@ -3,7 +3,7 @@
 // Self-checking testbench of tpe_top
 module tpe_tb;
 
-  import tpe_pkg::*;
+  import tpe_tb_pkg::*;
   import tpe_ref_model_pkg::*;
   import tpe_scoreboard_pkg::*;
 
