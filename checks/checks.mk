@@ -5,7 +5,7 @@ CHECKS_BUILD ?= build/checks
 NETLIST ?= build/flow/1_synth.v
 export CHECKS_BUILD
 
-.PHONY: check-four-state check-read-path check-vt check-scan check-own-bad check-views check-views-bad
+.PHONY: check-four-state check-read-path check-vt check-scan check-own-bad check-views check-views-bad check-test-ports
 
 check-four-state:
 	checks/four_state_reset.sh $(NETLIST)
@@ -18,6 +18,10 @@ check-vt:
 
 check-scan:
 	checks/scan_shift.sh $(NETLIST)
+
+# the test port bench on the RTL
+check-test-ports:
+	checks/test_ports_bench.sh
 
 # Each check must fail on its bad input, and for the reason given.
 define expect_check_failure

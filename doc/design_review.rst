@@ -206,9 +206,9 @@ that pass on the RTL, and R7 and R9 by the routed layout and its sign-off.
 Weaknesses found after the review
 ---------------------------------
 
-The bench, the protocol models and the layout runs turned up the weaknesses
-below after the review. Each has its test or fix, or stays open with its
-reason.
+The bench, the protocol models, the layout runs and one-line faults planted
+in the RTL turned up the weaknesses below after the review. Each has its test
+or fix, or stays open with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -301,3 +301,32 @@ reason.
        drained once the register loaded another QP.
      - closed (hazards); the specification's drain rule now states the held
        row's entry
+   * - W9
+     - The bench took the port codes, field positions and context layout
+       from the RTL's own package, tpe_pkg. A wrong value there changed the
+       bench's expectation with the design's, so no run could see it: the
+       status code of QP_NOT_READY given as 2 passed every run.
+     - The bench imports its own package, tpe_tb_pkg, written from the
+       interface's format tables, status codes, command opcodes and counter
+       indexes, and no longer reads tpe_pkg. With QP_NOT_READY given as 2
+       in tpe_pkg, the workload, latency, core_reset, ecc and random runs
+       fail on the completion's status. A sign-off fault plants that change.
+       The package's values are copied by hand from the interface, and
+       nothing compares the two texts.
+     - closed (bench; fault status_qp_not_ready_code)
+   * - W10
+     - Nothing tested that ``scan_out`` is low in the RTL, as the interface
+       says: the main bench leaves it unread, because the gate simulations
+       run the same bench on the stitched netlist, where ``scan_out`` ends
+       the chains. Driven high, it passed every run. Scan stitching replaces
+       the tie cell that drives each ``scan_out`` port buffer, whichever
+       value it ties, so the final netlist is the same either way.
+     - tpe_test_ports_tb checks ``scan_out`` at every clock edge and every
+       change, through reset, functional traffic, scan shift and capture
+       with random ``scan_in``, and memory BIST, on the RTL alone. Sign-off
+       runs it as an extra bench in its coverage and mutants checks (not
+       counted at a release), and ``make check-test-ports`` runs it on its
+       own. With ``scan_out`` driven high, its first check fails, and so do
+       the coverage and mutants checks of ``make ci``. A sign-off fault
+       plants that change.
+     - closed (test ports bench; fault scan_out_high)

@@ -59,6 +59,14 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# The RTL's test ports: scan_out is low until scan insertion, which the
+# main bench cannot test because the gate simulations run it on the stitched
+# netlist.
+[[extra_bench]]
+top = "tpe_test_ports_tb"
+files = ["tb/tpe_test_ports_tb.sv"]
+plusargs = ["+seed=1"]
+
 # SRAM macros of the kit, with the project's behavioural models
 [[macro]]
 name = "fakeram_256x128"
@@ -125,6 +133,19 @@ reason = "the AHB command registers (u_ahb, named by their output nets in the fl
 scheme = "qualified"
 from = ["u_cfg_cdc.core_result_held"]
 reason = "the result is held until the acknowledge falls, and the fabric copies it behind the synchronized acknowledge"
+
+# faults that the benches must catch: a status code of the RTL's package that
+# differs from the interface, seen in cq_data by the main bench, and scan_out
+# driven high in the RTL, seen by the test port bench (own run of it, since
+# sign-off runs an extra bench only inside coverage and mutants)
+[[fault]]
+patch = "tests/faults/status_qp_not_ready_code.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/scan_out_high.patch"
+command = "make check-test-ports"
+says = "scan_out is ffff, and the interface says it is low in the RTL"
 
 # hand-off views
 # The release's text views are committed under views/, and every full run

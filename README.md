@@ -139,15 +139,16 @@ Open:
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `tpe_top` is the top |
-| tb/ | self-checking testbench, reference model, scoreboard, behavioural models of the macros and the clock gates |
+| tb/ | self-checking testbench, its package of the port formats and codes written from the interface, reference model, scoreboard, the test port bench of the RTL, behavioural models of the macros and the clock gates |
 | model/ | Rumur models of the transport messages and of the pipeline |
 | flow/ | constraints by mode, flow settings and one Tcl script per stage |
-| checks/ | the project's own checks: four-state reset, macro read path, Vt mix, scan shift, hand-off views |
+| checks/ | the project's own checks: four-state reset, macro read path, Vt mix, scan shift, hand-off views, and the run of the test port bench |
 | signoff/ | sign-off configuration, the specification's limits, the pending list |
 | views/ | the release's text views: LEF abstract, pin order, Liberty at three corners, test port description |
 | doc/ | specification, interface, design review, protocol models, integration notes |
 | runs/ | run table, run records and pictures |
 | tests/cases/ | inputs written for the project's tests, the bad inputs among them |
+| tests/faults/ | the faults that sign-off plants in a copy of the project, each a patch to the RTL |
 
 ## Tools
 
@@ -187,6 +188,7 @@ committed views to the built ones and compares its figures with the record.
 | `make place report image` | synthesis to the placed database under build/flow, timing per mode, the floorplan picture |
 | `make congestion` | a global-route probe of the placed design with congestion maps |
 | `make model` | both protocol models and the variants that must fail |
+| `make check-test-ports` | the test port bench (tb/tpe_test_ports_tb.sv) on the RTL with Verilator: `scan_out` low at every clock edge through reset, traffic, scan shift and capture, and memory BIST |
 | `make views` | GDS, LEF, pin order, Liberty, netlist, SPEF, SDC and test port description for hand-off |
 | `make check-views` | reads the hand-off views back: ports of LEF, netlist and Liberty, the Liberty generator lines, the pin order against the LEF, the test port description against the netlist and scan report (`check-views-bad` shows it failing on five bad inputs) |
 | `make routed-image` | a picture of the routed GDS, wires on M3 to M7 |
