@@ -183,9 +183,20 @@ checks-ci:
 	$(MAKE) check-own-bad
 	$(MAKE) check-four-state check-read-path check-vt NETLIST=$(CI_ODB)
 
+# The sign-off checks of the sources run beside the flow, whose synthesis
+# takes one core while they run; both must pass, and the sign-off output is
+# shown when both have ended.
 ci:
-	signoff run signoff/tpe.toml --only lock,design,bench,mutants,coverage --out $(B)/signoff_ci
-	$(MAKE) flow-ci
+	@mkdir -p $(B)/logs
+	@echo "signoff run --only lock,design,bench,mutants,coverage -> $(B)/logs/signoff_ci.log"
+	@signoff run signoff/tpe.toml --only lock,design,bench,mutants,coverage --out $(B)/signoff_ci \
+	  > $(B)/logs/signoff_ci.log 2>&1 & checks=$$!; \
+	$(MAKE) flow-ci; flow=$$?; \
+	wait $$checks; signoff=$$?; \
+	cat $(B)/logs/signoff_ci.log; \
+	if [ $$signoff -ne 0 ]; then echo "CI: signoff run --only lock,design,bench,mutants,coverage failed"; fi; \
+	if [ $$flow -ne 0 ]; then echo "CI: the flow through placement or its checks failed"; fi; \
+	[ $$signoff -eq 0 ] && [ $$flow -eq 0 ]
 	$(MAKE) checks-ci
 
 # protocol models, outside CI

@@ -282,9 +282,9 @@ Build targets
 Target             Builds
 =================  ==============================================================
 ``make ci``        The test command: sign-off's lock, design, bench, coverage and
-                   mutant checks, the flow through the power grid with the
-                   floorplan and early checks, and the project's own checks with
-                   each one's failing case
+                   mutant checks beside the flow through placement, the
+                   floorplan and early checks on the placed database, and the
+                   project's own checks with each one's failing case
 ``make signoff``   The release rebuilt: the whole flow to GDS, the hand-off
                    views and their read-back, the own checks on the final
                    netlist, and the full sign-off
