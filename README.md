@@ -73,6 +73,27 @@ its delays and the macros' stated power), so they are estimates.
 
 ## Status
 
+Closed since release 1.1, in the bench, its tests and CI (the RTL, flow and
+views are release 1.1's):
+- **The bench's codes come from the interface.** The bench, its reference
+  model and its scoreboard import tb/tpe_tb_pkg.sv, which holds the port
+  formats, completion status codes, context layout, command opcodes and
+  counter indexes as the interface's tables give them, and no longer read the
+  RTL's tpe_pkg. With QP_NOT_READY given the code 2 in tpe_pkg, the
+  workload, latency, core_reset, ecc and random runs fail on the completion's
+  status (design review W9).
+- **`scan_out` low in the RTL.** tb/tpe_test_ports_tb.sv checks `scan_out`
+  at every clock edge and change through reset, traffic, scan shift and
+  capture with random `scan_in`, and memory BIST. Sign-off runs it as an
+  extra bench in its coverage and mutants checks, and `make
+  check-test-ports` runs it alone (22,725 checks). With `scan_out` driven
+  high it fails at its first check, and so do the coverage and mutants
+  checks of `make ci` (design review W10).
+- **Faults.** signoff/tpe.toml plants both changes from tests/faults in a
+  copy of the project; `signoff run --only faults` found each caught (2 of 2).
+- **CI.** `make ci` runs sign-off's checks of the sources beside the flow,
+  which synthesises on one core meanwhile.
+
 Closed in release 1.1 (each commit gives its reason from a report or run):
 - **Timer left armed after an ECC error.** A TIMEOUT on a QP out of RTS, and
   a TIMEOUT that reads a double-bit error, disarm the timer with `gen += 1`,
@@ -133,6 +154,12 @@ Open:
 - Design review W3 (a timeout behind a receive or doorbell event at distance
   5 is not run) and W6 (two surviving mutants, argued equivalent, not
   proved).
+- tb/tpe_tb_pkg.sv is copied by hand from the interface's tables; nothing
+  compares the two texts.
+- The test port bench runs on the RTL alone, and sign-off counts an extra
+  bench in coverage and mutants but not at a release. The main bench, which
+  the gate simulations run on the stitched netlist, leaves `scan_out`
+  unread.
 
 ## Layout of the repository
 
