@@ -32,6 +32,8 @@ Date        Run                              Stage       WNS ps   TNS ps      Ho
 2026-12-22  release 1.0, ECO (sign-off)      routed      +8.3     0           +10.2    0         0       34,698
 2026-12-22  release 1.1, global route        global rt.  +6.9     0           +11.2    0         16,175  n/a
 2026-12-22  release 1.1, ECO (sign-off)      routed      +12.1    0           +7.1     0         0       34,750
+2026-12-23  1.1 rebuilt, global route       global rt.  +6.9     0           +11.2    0         16,175  n/a
+2026-12-23  1.1 rebuilt, ECO (sign-off)     routed      +12.1    0           +7.1     0         0       34,750
 ==========  ===============================  ==========  =======  ==========  =======  ========  ======  ========
 
 Hold is not meaningful before the clock tree and is left out there. The DRC
@@ -44,7 +46,9 @@ Release 1.0's rows come from one clean ``make signoff``, and its global-route
 row is taken after the stage's second repair, as is release 1.1's. Release
 1.1's database was built by ``make final`` from a clean clone, with the ECO
 stage run again after a change to it, and signed off by ``make signoff`` in
-the same build (run record "Release 1.1").
+the same build (run record "Release 1.1"). The rebuilt rows come from one
+``make final`` from an empty build with release 1.1's flow inputs and the
+``make signoff`` after it (run record "Release 1.1 rebuilt in one run").
 The first clock tree row is before repair, whose first attempt did not converge in 17
 minutes and was stopped. The second is after setup and hold repair at both
 corners, with the worse corner's hold.
@@ -66,8 +70,10 @@ Records:
 * "Validation run" (commit 398bc82).
 * "Release 1.0" (the clean ``make signoff`` of commit 9cc236d).
 * "Release 1.1" (the timer disarm and zero-credit POST of commit 59eeb42).
+* "Release 1.1 rebuilt in one run" (``make signoff`` at commit 544cef6).
 
 signoff.csv holds the main figures of the last full sign-off run, the
-``make signoff`` of release 1.1. It is written by ``signoff run
+``make signoff`` of release 1.1 rebuilt at 544cef6, which wrote the file equal
+to that of release 1.1's first sign-off. It is written by ``signoff run
 signoff/tpe.toml --record`` and compared by the check ``record`` in later
 runs, the release run among them.

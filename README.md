@@ -11,19 +11,21 @@ Yosys and OpenROAD scripts, one per stage, driven by make: 49,870 cells after
 synthesis, 61,937 in the final database, and 20 SRAM macros.
 
 **Release 1.1 is signed off.** It carries the update unit's timer disarm out
-of RTS and its zero-credit POST rule (commit 59eeb42). `make final` built its
-database from a clean clone of that commit, with `build/` an empty link to a
-folder under /var/cache, and `make signoff` at commit 58a4c6a, with the
-release's text views committed under views/, found every stage up to date,
-read the views back, passed the own checks, and ended in SIGNOFF PASS: 29 checks passed, rebuilt among them, and frozen,
-antenna, levels, faults and record were not applicable
-(run record "Release 1.1"). `signoff run signoff/tpe.toml --release` on the
-same build then ended in SIGNOFF PASS with 30 checks passed, rebuilt and
-record among them. The commits between 59eeb42 and 58a4c6a change
-the bench, the protocol models, the documents, the CI target and its checks,
-and the ECO stage, which was given delay cells and buffers and ran again in
-that build, with the pin check and final stage after it. Every figure below
-comes from those two runs on the one database unless its row says otherwise.
+of RTS and its zero-credit POST rule (commit 59eeb42). It was signed off
+first at commit 58a4c6a, on a database whose ECO stage ran twice (run record
+"Release 1.1"), and then rebuilt in one run: `make final` from an empty
+`build/` (a link to a folder under /var/cache) with the flow inputs of
+58a4c6a, which no later commit changes, and `make signoff` at commit 544cef6,
+which found every stage up to date, read the views back, passed the own
+checks, and ended in SIGNOFF PASS: 30 checks passed, faults among them, and
+frozen, antenna, levels and record were not applicable. Its
+runs/signoff.csv came out equal to release 1.1's byte for byte, and the views
+it built equal the committed ones. `signoff run signoff/tpe.toml --release`
+on the same build then ended in SIGNOFF PASS with 31 checks passed, rebuilt,
+faults and record among them (run record "Release 1.1 rebuilt in one run").
+The commits after 58a4c6a change the bench, its tests and faults, the CI
+target and the documents. Every figure below comes from these runs, whose
+figures equal those of the first sign-off, unless its row says otherwise.
 
 ![placed floorplan](runs/2026-12-22-release-1.1-placed.png)
 
@@ -38,7 +40,7 @@ and write buses. The routed picture is runs/2026-12-22-release-1.1-routed.png.
 ## Targets and results
 
 "Sign-off" in the last column is the `make signoff` of release 1.1 at
-commit 58a4c6a.
+commit 58a4c6a, whose figures the rebuild at 544cef6 repeated.
 Timing, power and IR drop rest on the typical-only SRAM view (a 10% derate on
 its delays and the macros' stated power), so they are estimates.
 
@@ -69,7 +71,7 @@ its delays and the macros' stated power), so they are estimates.
 | No test logic between macro read data and first flop | none | none, at most 6 levels | `make signoff`, checks/read_path.sh |
 | Hand-off views read back | every view | 24 of 24 items | `make signoff`, checks/views_check.sh |
 | Mutants | 85% of 30, 70% of 20 more | 96.7% and 95% | sign-off, mutants |
-| Coverage | 90% of lines and branches | 100% of lines and 99.5% of branches | sign-off, coverage |
+| Coverage | 90% of lines and branches | 100% of lines and 99.5% of branches by the main bench, which binds at a release; 100% of branches with the test port bench | sign-off (`--release`, and `make signoff`), coverage |
 
 ## Status
 
@@ -189,11 +191,10 @@ signed off. `make model` also needs Debian's `rumur`.
 The test command, which CI runs. It builds the flow through placement and
 holds the placed database (3_2_place.odb, the one that scan stitching reads)
 to the floorplan and scan targets, with the chains that stitching will cut
-from it, and to `signoff run --early`. A clean clone of commit 58a4c6a passed
-`.ci/run` with an empty environment in 23.9 minutes, beside a full sign-off
-run, and one of 8091a00 in 20.4 minutes beside a global route, both over the
-20-minute aim. No CI run of these commits was timed on an idle machine.
-The commits after 58a4c6a change only documents and run records:
+from it, and to `signoff run --early`. Sign-off's checks of the sources run
+beside the flow. A clean clone of commit d2cbb5d passed `.ci/run` with an
+empty HOME in 1,080 s (18.0 minutes), beside a `make final` at clock tree and
+global route on 6 threads; no CI run of it was timed on an idle machine:
 
     make ci
 
