@@ -95,6 +95,9 @@ views are release 1.1's):
   copy of the project; `signoff run --only faults` found each caught (2 of 2).
 - **CI.** `make ci` runs sign-off's checks of the sources beside the flow,
   which synthesises on one core meanwhile.
+- **Release 1.1 rebuilt in one run.** `make final` from an empty build and
+  `make signoff` passed with the database, record and views of release 1.1
+  (run record "Release 1.1 rebuilt in one run").
 
 Closed in release 1.1 (each commit gives its reason from a report or run):
 - **Timer left armed after an ECC error.** A TIMEOUT on a QP out of RTS, and
@@ -192,9 +195,10 @@ The test command, which CI runs. It builds the flow through placement and
 holds the placed database (3_2_place.odb, the one that scan stitching reads)
 to the floorplan and scan targets, with the chains that stitching will cut
 from it, and to `signoff run --early`. Sign-off's checks of the sources run
-beside the flow. A clean clone of commit d2cbb5d passed `.ci/run` with an
-empty HOME in 1,080 s (18.0 minutes), beside a `make final` at clock tree and
-global route on 6 threads; no CI run of it was timed on an idle machine:
+beside the flow. A clean clone of commit 596a5fe passed `.ci/run` with an
+empty HOME in 978 s (16.3 minutes) on an otherwise idle machine, and one of
+d2cbb5d in 1,080 s beside a `make final` at clock tree and global route. The
+commits after 596a5fe change only the README:
 
     make ci
 
